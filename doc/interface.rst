@@ -424,7 +424,7 @@ Details:
 - ``rst_n`` takes effect within three ``clk`` cycles of its falling edge. A hit or beat transferred in that window is lost with the frame. ``hit_ready`` and ``clu_valid`` are low from then on. A cluster can be cut short, and the receiver must discard a cluster that did not end with ``clu_last``. After release the bins are cleared and ``hit_ready`` rises 512 to 520 cycles later.
 - After either reset ends, the register file sends the whole control set to the core again, so the first frame after ``rst_n`` uses the programmed controls and the first frame after ``presetn`` uses the reset values. The resend takes less than 300 ns, far inside the clear pass.
 - Across a ``presetn`` pulse, a stage that takes a control while the core's copy is being reset or resent sees the old value or the reset value, one of the two.
-- While ``presetn`` is asserted, and for up to four ``pclk`` cycles after it rises, ``apb_pready`` stays low. A transfer held over the reset completes afterwards as a fresh transfer, with the registers at their reset values.
+- ``presetn`` takes effect at the second ``pclk`` edge after its falling edge, so a transfer can still complete in that window. From then on, and for up to four ``pclk`` cycles after ``presetn`` rises, ``apb_pready`` stays low. A transfer held over the reset completes afterwards as a fresh transfer, with the registers at their reset values.
 - While ``rst_n`` is asserted the APB port keeps working, and writes taken then reach the core when the resend runs.
 
 Concurrent requests

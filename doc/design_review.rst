@@ -1,0 +1,74 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. They worked concrete cases through it and reported faults that they could show. Each fault below was fixed in the plan, and each names the test or run that covers it. Later rows come from a second reading of the plan. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - ``clu_ready`` registered at its pin. Beat 0 is offered in cycle n with ready low before n and high in n and n+1. The output register still sees ready low at edge n+1, so beat 0 is sent twice, or ``clu_valid`` is withdrawn before the beat is taken.
+     - serious
+     - ``clu_ready`` drives the output register's load enable directly, inside a 4.37 ns budget.
+     - Testbench runs ``random`` (two seeds) with random ``clu_ready`` and a valid/ready checker on both streams.
+   * - R2
+     - ``clu_ready`` held low from frame 0's first beat. Frame 1's scan starts after refit 0 took its lines, and list 1 then overwrites the lines and sums of frame 0's unsent clusters. After such a stall, frame N+2 can also write the hit store that refit N still reads.
+     - serious
+     - Scan N+1 starts only after frame N's last beat is taken, or N had no line. The refit takes its hit store select at the hand-over.
+     - Testbench run ``stall``: ``clu_ready`` low across two frames, then frames back to back, every cluster checked.
+   * - R3
+     - Peak threshold and spare written and crossed, then ``rst_n`` alone pulsed for 200 ns. The crossing halves reset, nothing is sent again, and the core runs on reset values while APB reads the programmed ones. A write taken during ``rst_n`` never crosses. ``presetn`` alone gives the mirror case.
+     - serious
+     - When either reset ends, the ``pclk`` half sends the whole control set again. The APB port stays open during ``rst_n``.
+     - Testbench runs ``reset_core`` and ``reset_apb``: each reset alone at minimum length in mid-traffic, the first frame checked against the programmed or reset controls, and an access in the first cycle after the reset.
+   * - R4
+     - Cut changed from 0 to 20 during frame N. The refit of N overlaps the input of N+1, whose opening would apply the new cut part-way through refit N. The B stepping could not mend this within 30 gates.
+     - serious
+     - Each stage takes its controls when it takes its frame. The refit keeps its own 8-bit cut copy in A.
+     - Testbench run ``controls``: controls written during a frame's input and during its refit, each frame checked against one control set.
+   * - R5
+     - B distance cut placed after the ``d_min`` register. A ripple 8-bit compare is about 2.9 to 4.4 ns at the slow corner, against a 1.5 ns reserve, and B may not add or resize cells.
+     - serious
+     - A registers the accumulate enable one stage after ``d_min``. B's compare drives that register's D input, which keeps at least 4.5 ns of slack in A, with spares beside it.
+     - Run: routed A timing of the ``d_min`` to accumulate-enable paths, then B sign-off.
+   * - R6
+     - B saturation flag counted gate by gate came to 27 to 32 gates against 30, because A's status reads zero and no decode survives synthesis. A snapshot sent again without a new frame would set the flag again after software cleared it.
+     - serious
+     - A keeps the status read select and write strobe. The snapshot is sent exactly once per frame. NOR4 and NAND4 join the spares. A set wins over a clear on the same edge.
+     - Run: the ECO script's gate count per change. B testbench: saturating frame, clear, no second set without a new saturating frame, set and clear on one edge.
+   * - R7
+     - ``presetn`` alone falls inside the setup window of the ``clk`` edge at which a frame opening takes controls from the crossing half that ``presetn`` resets, so the frame can take mixed or metastable bits.
+     - minor
+     - The other domain's reset reaches each crossing half through a two-stage synchronizer, its assertion too, inside the 200 ns minimum.
+     - Testbench run ``reset_min``: resets at minimum length, alone and together, at random offsets and in each cycle of a crossing transfer.
+   * - R8
+     - Tie rule by scan order. With angles 1, 2 and 3 equal at one offset, angle 2 loses to both and angles 1 and 3 become two candidates, so one shower takes two list entries. Saturation makes such ties common.
+     - minor
+     - Equal values are ordered by bin index (offset, then angle), a strict total order.
+     - Testbench run ``peaks``: a plateau of three equal angles gives one candidate; a saturated ridge.
+   * - R9
+     - Clock insertion under 2.0 ns cannot be reached from the west pin to the east wing, which needs about eight stages (2.1 to 2.3 ns at the slow corner).
+     - minor
+     - Target 2.5 ns at the slow corner.
+     - Run: our skew and insertion script on the first routed database.
+   * - R10
+     - The tool's utilization counts the macros, so for the planned core it reads 73% and a check on it would contradict the 52% target.
+     - minor
+     - Starting utilization is defined as cell area over the core less the macros. The floorplan check reports both figures and judges that one.
+     - Run: the floorplan check in CI.
+   * - R11
+     - The cluster stream carried no frame identity. Frame 1 gives two clusters, frame 2 none and frame 3 one. If ``clu_last`` ends a frame, frame 2 is silent and frame 3's cluster is taken as frame 2's. Output overlaps the next frame's input and can stall, so timing does not tell.
+     - serious
+     - ``clu_last`` marks the fourth beat of every cluster, and every record carries a 16-bit frame number counted from the frames opened.
+     - Testbench runs: every record's frame number checked against the model; run ``peaks`` has a frame with no line, which leaves a gap in the numbers.
+   * - R12
+     - The counter snapshot left after the vote drain, before the scan had found any line. After one frame of four clusters and no more input, ``CLUSTERS`` reads zero for good, and in steady traffic it lags a frame. A second snapshot would break the B saturation flag.
+     - serious
+     - The single snapshot is sent at the hand-over, with the cluster count from the copied list and the frame's other counts held until then.
+     - Testbench runs ``workload`` and ``peaks``: counters read after frames, including a single frame followed by no input.

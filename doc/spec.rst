@@ -1,0 +1,227 @@
+Clutha-HTC specification
+========================
+
+Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of the trigger ASIC. Hits of a time frame vote into sixteen angles of 256 offsets, a peak finder keeps the K strongest lines, and a second pass assigns every hit to its nearest line and sums its energy moments. It is one flat block in IHP SG13G2 at 120.24 MHz, with eight accumulator banks and two hit stores as SRAM macros. What is seen at the ports and registers is specified in the interface note (Clutha-HTC interface); this note is the plan behind it: units, pipeline, sizes, floorplan, clocking, power, test and the B stepping.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - bank (x8)
+     - ``clutha_bank``
+     - read, same-bin forwarding, saturating add and write of one bank; clear and read-out in the scan
+   * - vote generator
+     - ``clutha_vote``
+     - sixteen offsets a hit, two votes a bank per hit, two register stages of transport to the banks
+   * - peak finder
+     - ``clutha_peak``
+     - scan, 128-bit gather, 3x3 suppression, threshold, top-K list
+   * - refit
+     - ``clutha_refit``
+     - second pass: nearest line and energy-weighted sums per cluster
+   * - output
+     - ``clutha_out``
+     - four 64-bit beats per cluster
+   * - ingress
+     - ``clutha_ingress``
+     - hit handshake, frame rules, writes into the current hit store
+   * - sequencer
+     - ``clutha_seq``
+     - frame phases, clear pass, hand-over of the line list, backpressure
+   * - register file
+     - ``clutha_regs``
+     - APB slave on ``pclk``
+   * - crossings
+     - ``clutha_cdc``
+     - controls to ``clk``, counter snapshots to ``pclk``, resets of both halves
+   * - wrappers
+     - ``clutha_sram_bank``, ``clutha_sram_hits``, ``clutha_clock_gate``, ``clutha_sync``, ``clutha_reset_sync``
+     - the only modules that name kit cells or hold synchronizer stages
+
+The SRAM macros are ``RM_IHPSG13_2P_512x16_c2_bm_bist`` for the banks (instances ``u_bank0`` to ``u_bank7``) and ``RM_IHPSG13_1P_512x32_c2_bm_bist`` for the hit stores (``u_hits0`` and ``u_hits1``). The sizing parameter ``NUM_PEAKS`` (K) may be 3 to 6. Throughput does not depend on it.
+
+Pipeline
+--------
+
+Votes
+~~~~~
+
+Bank b holds angles 2b and 2b+1 at address {angle bit, offset}. A hit is taken at most every second cycle. Its vote for angle 2b issues to bank b in the first cycle and for 2b+1 in the second, so every bank takes one vote a cycle. Transport from the vote generator to the banks has two register stages, so the length of the fan-out does not touch the update loop.
+
+The offsets use the constants of the interface note. With the scale 181 = round(256 / sqrt 2), |C_k| + S_k is at most 256 (at k = 4 and 12), so the largest offset is (255 x 256) >> 8 = 255 and no offset is clipped. The same offset function serves the vote generator and the refit.
+
+Bank update
+~~~~~~~~~~~
+
+A vote issues in cycle t with its address on port A. The SRAM is read at edge t+1, its output is registered at edge t+2 next to the pins, and in cycle t+2 the same-bin compare, the forwarding mux and the 16-bit saturating add feed the write register. Port B writes the bin at edge t+4. The compare uses address matches registered one cycle early, so only the mux and the adder sit in the loop. The read at t+1 misses the writes of the three previous votes, so the write register (vote t-1) and two history entries (votes t-2 and t-3, the last written on the same edge as this read) are forwarded, newest first. A same-address read and write on one edge gives undefined read data, which the forwarding makes irrelevant. The testbench's SRAM model returns X there. A clamped add is a saturation event. Votes to one bin are an even number of cycles apart, because the angle bit alternates, but the compares cover distances 1 to 3 all the same.
+
+Peak finder
+~~~~~~~~~~~
+
+The scan reads address {c[0], c[8:1]} for c = 0 to 511 from all banks at once, so two cycles give the 256-bit column of all sixteen angles at one offset (128 bits a cycle). Port B writes zero one cycle behind the read, which clears the bank for the next frame. Three columns are held for the 3x3 window. The order and candidate rule are those of the interface note. Because equal values are ordered by bin index, the order is strict and total, and a plateau yields one candidate. A column can bring up to eight candidates, since no two neighbouring angles can both be candidates, and the list takes a column every two cycles. The same read and clear machinery clears the banks after ``rst_n``.
+
+Refit
+~~~~~
+
+At the end of the scan the list is copied into the refit's candidate registers, together with the hit count, the hit store select and the frame's controls. The refit reads the frame's hits from its hit store one a cycle, computes the offset at each line's angle, the distances and the nearest line (lowest index on a tie). The nearest index and the distance ``d_min`` are registered together, and the accumulate enable is registered one stage later. Each hit adds e, ex, ey, ex^2, exy and ey^2 into its cluster's sums.
+
+The sum widths follow from 512 hits of energy 4,095 at x = y = 255:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Largest value
+     - Bits
+   * - S0
+     - 512 x 4,095 = 2,096,640
+     - 21 (2,097,152)
+   * - SX, SY
+     - 2,096,640 x 255 = 534,643,200
+     - 29 (536,870,912)
+   * - SXX, SXY, SYY
+     - 2,096,640 x 65,025 = 136,333,016,000
+     - 37 (137,438,953,472)
+
+A bin saturates after 17 votes of full energy (65,535 / 4,095 = 16.004).
+
+Frame timing
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - input, 512 hits at one every two cycles
+     - 1,023
+   * - last vote issue, transport and write
+     - about 12
+   * - scan and clear, with the window pipeline
+     - 512 plus about 6
+   * - hand-over and ``hit_ready`` rising
+     - at most 4
+   * - total
+     - about 1,557, against 1,600
+
+The margin is about 43 cycles (2.7%). The refit and output of frame N overlap the input of frame N+1. Frame N+1's scan starts only after the last beat of frame N's clusters has been taken (or frame N had no line), and the refit takes its hit store select at the hand-over. A stalled output stream therefore holds the input, nothing is dropped, and a hit store is never written while the refit reads it. Without a stall the refit (512 cycles and the output's 4K beats) is idle about 500 cycles before the next scan.
+
+Controls and counters
+~~~~~~~~~~~~~~~~~~~~~
+
+Each stage takes the controls it uses when it takes its frame: the ingress at the opening transfer, the peak finder at the scan start and the refit at the hand-over. The refit keeps its own 8-bit copy of the spare register's low byte. The counter snapshot is sent exactly once per frame, at the hand-over, so the cluster count comes from the copied list and the saturating-vote count of the frame is complete.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Controls cross from ``pclk`` to ``clk`` and counter snapshots from ``clk`` to ``pclk``, each as a held bus qualified by a toggle handshake through a two-stage synchronizer. Every crossing bus and synchronizer input is bounded by ``set_max_delay -ignore_clock_latency 8.0``, which is under one core period (8.316 ns), so a held bus has settled before the synchronized toggle can load it. Its hold check is removed.
+
+A round trip of the control handshake is two ``clk`` and two ``pclk`` synchronizer delays plus the load, about 155 ns. Each reset is synchronized into both domains, its assertion too, and resets both halves of every crossing. When either reset ends the ``pclk`` half sends the whole control set again, which is done long before the 512-cycle clear pass (4,258 ns) ends.
+
+Resets
+~~~~~~
+
+The minimum assertion of either reset is five ``pclk`` cycles (200 ns). It covers the two-stage synchronizer of the slower clock (two 40 ns periods plus one of phase) with margin, and every pipeline and handshake of both domains is cleared by the synchronized reset in one edge. The reset synchronizers are bypassed by ``scan_mode``. What each reset clears is in the interface note.
+
+Floorplan
+---------
+
+Starting utilization is the standard-cell area of the scan-replaced netlist over the core area less the ten macros' own area. It is 52%. The macros hold no cells, so counting them would hide the real density. The tool's figure, which counts the macros, reads about 73% for the same core, so our floorplan check reports both and judges ours.
+
+The macros' area is 8 x 402.61 x 219.77 + 2 x 416.64 x 191.34 = 867,293 um2. With a cell area A the core area is A / 0.52 + 867,293 um2, and at 4:1 the core height is the square root of a quarter of that. The planned 550,000 um2 of cells gives about 1.93 mm2, roughly 2,780 by 695 um. The floorplan script computes the outline from the synthesized netlist. The north row is 2,444 um of macros plus gaps, so a cell area far under plan would have to leave the 52% to fit the row.
+
+::
+
+  west                                                                            east
+  +--------------------------------------------------------------------------------+
+  |[ bank0 ][ bank1 ][ hits0 ] hit pins [ hits1 ][ bank2 ][ bank3 ]   R0, pins down |
+  | regs, cdc   bank0,1 logic  | vote  peak finder  refit | bank2,3 logic           |
+  | west pins   bank4,5 logic  |       output             | bank6,7 logic           |
+  |[ bank4 ][ bank5 ]           cluster pins               [ bank6 ][ bank7 ] MX    |
+  +--------------------------------------------------------------------------------+
+
+- The macros line the north and south edges with their pin edges facing the central channel: the north row in R0 and the south row in MX. They sit flush with the core edge, at least 10 um apart, with a routing halo on the pin side.
+- The banks fill the west and east wings. Each bank's update logic sits in the channel at its own pins, and every SRAM output is registered within about 30 um of its pin.
+- The hit stores flank the hit pin opening at the centre of the north edge. The vote generator, peak finder, refit and output fill the centre, and the cluster pins sit at the centre of the south edge.
+- The register file, the crossings and the reset synchronizers sit at the west end by their pins.
+- The vote fan-out (8 buses of 22 bits) and the 128-bit gather run along the channel on Metal3 and over the macros on Metal5, with a register stage near the middle of each wing.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Notes
+   * - ``clk``
+     - 8.316 ns (120.24 MHz, three times 40.08 MHz)
+     - 0.25, 0.05 ns
+     - 40 ns in ``shift``
+   * - ``pclk``
+     - 40 ns (25 MHz)
+     - 0.25, 0.05 ns
+     - asynchronous to ``clk``
+
+Timing is met at the slow corner (1.08 V, 125 C) and hold also at the fast corner, with 5% on-chip variation early and late.
+
+- The ``clk`` tree enters at the west and runs a trunk along the channel. Leaf clusters hold at most 8 sinks, the kit's fanout limit.
+- The SRAM clock pins are fed from an earlier branch, about 0.5 ns ahead of the register leaves. The SRAM read takes 6.36 to 6.67 ns at the slow corner, so the early clock leaves about 1.4 ns of slack on the read path and helps hold at the SRAM inputs.
+- Our targets, measured by our own scripts: register skew under 250 ps and insertion under 2.5 ns at the slow corner. A west entry needs about eight stages to reach the east wing, about 2.1 to 2.3 ns.
+- Clock gates (``sg13g2_slgcp_1`` in ``clutha_clock_gate``) gate each bank, the peak finder and the refit. Their test enable is ``scan_en``.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - External delay
+     - Left inside (8.316 ns less delay and 0.25 ns)
+   * - ``hit_*``
+     - north
+     - 3.3 ns
+     - 4.77 ns to the pin register
+   * - ``clu_*``
+     - south
+     - 3.7 ns
+     - 4.37 ns, which ``clu_ready`` spends reaching about 70 load enables
+   * - APB, scan, resets
+     - west
+     - 16 ns of 40 ns
+     - 23.75 ns
+
+Port delays count from the mean clock arrival at the registers. Drivers are ``sg13g2_buf_4`` and loads 10 fF. In ``shift`` every port gets 16 ns at 40 ns clocks.
+
+Power
+-----
+
+The block has VDD and VSS, with the SRAMs' VDDARRAY on VDD. Metal1 rails feed the rows, Metal5 straps cross the SRAMs' Metal4 supply pins, and TopMetal1 straps carry the block's supply pins. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the chip. The static drop limit is 2% per rail (24 mV at 1.2 V).
+
+Test
+----
+
+Scan uses eight chains: seven in the ``clk`` domain and one (chain 7) for the ``pclk`` domain, stitched by placement after a first global placement. No chain mixes clocks or ends on a synchronizer's first stage. In ``shift`` both clocks run at 40 ns, ``scan_mode`` bypasses the reset synchronizers and holds the SRAM enables low, and ``scan_en`` opens the clock gates. ``scan_en`` gets a buffer tree.
+
+Spare cells
+-----------
+
+Spare cells take 2 to 3% of the cell area (11,000 to 16,500 um2 at plan): NAND2, NOR2, NAND4, NOR4, AOI21, OAI21, XOR2, XNOR2, MUX2, inverters, buffers and scan flops. They stand on a regular grid over the logic area, with more near the refit and the register file. Spare flops sit on leaves of both clocks and on the scan chains. Their inputs are tied.
+
+B stepping
+----------
+
+The B changes are metal-only on spare cells, so A carries what they need.
+
+- Distance cut. ``far = (cut != 0) & (d_min > cut)`` gates the D input of the registered accumulate enable, about 21 to 25 gates. A keeps at least 4.5 ns of slack from the ``d_min`` register to that D input, and a group of spares (XOR2, MUX2, NOR4, NAND4) sits beside it.
+- Saturation flag. A sticky bit in the register file sets when a snapshot with a nonzero saturation count arrives, reads as status bit 0 and clears on a write of one. A set and a clear on the same edge leave it set. With A's kept status decode and NOR4 spares it is about 12 to 17 gates and one spare flop.
+- B is an ECO script on the routed A database. It keeps placement, clock tree, pins, outline and every layer below Metal1, which our own XOR checks. Each change uses at most 30 spare gates, and the B netlist is proved equal to the RTL with both changes.
