@@ -1,0 +1,48 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+
+# DATABASE
+foreach lib $liberty_slow { read_liberty $lib }
+read_db $build/spares.odb
+read_sdc $sdc_func
+source $rc_settings
+set_routing_layers -signal $route_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# SPARES BESIDE THEIR TARGETS
+# Each focus group goes next to the registers it serves; the detailed placer settles it after stitching.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+foreach {label pattern clock} $spare_focus {
+    set targets {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match $pattern $name] && ![string match spare_* $name]
+            && [string match *df* [[$inst getMaster] getName]]} {
+            lappend targets $inst
+        }
+    }
+    if {![llength $targets]} { error "no register matches $pattern for the spare group $label" }
+    set x 0
+    set y 0
+    foreach inst $targets {
+        set box [$inst getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $targets]}]
+    set y [expr {$y / [llength $targets]}]
+    puts "place: spare group $label beside [llength $targets] registers at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+    foreach inst [$block getInsts] {
+        if {[string match spare_${label}_* [$inst getName]]} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr x [[$inst getMaster] getWidth]
+        }
+    }
+}
+
+# SAVE
+write_db $build/place.odb

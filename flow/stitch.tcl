@@ -1,0 +1,126 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+
+# DATABASE
+foreach lib $liberty_slow { read_liberty $lib }
+read_db $build/place.odb
+read_sdc $sdc_func
+source $rc_settings
+set_routing_layers -signal $route_layers
+
+set block [ord::get_db_block]
+
+# DOMAINS
+# Every scan flop belongs to exactly one of the two clocks; the pclk flops make a chain of their own.
+set domain {}
+foreach clock {clk pclk} {
+    foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {![string match *sdf* [[$inst getMaster] getName]]} continue
+        if {[dict exists $domain $inst]} { error "[$inst getName] is clocked by both clocks" }
+        dict set domain $inst $clock
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match *sdf* [[$inst getMaster] getName]] && ![dict exists $domain $inst]} {
+        error "scan flop [$inst getName] is clocked by neither clock"
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Flops are cut into bands of equal count by height, and each band into an even number of strips,
+# which the chain walks east and west in turn, so it starts and ends at the west edge near its ports.
+proc snake {insts bands strip_height} {
+    set points [lsort -integer -index 2 [lmap inst $insts { list $inst {*}[centre $inst] }]]
+    set count [llength $points]
+    set chains {}
+    for {set band 0} {$band < $bands} {incr band} {
+        set members [lrange $points [expr {$band * $count / $bands}] [expr {($band + 1) * $count / $bands - 1}]]
+        set height [expr {[lindex $members end 2] - [lindex $members 0 2]}]
+        set strips [expr {max(2, 2 * int(round($height / (2.0 * $strip_height))))}]
+        set chain {}
+        set size [llength $members]
+        for {set strip 0} {$strip < $strips} {incr strip} {
+            set part [lrange $members [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
+            set order [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+            foreach point [lsort -integer $order -index 1 $part] { lappend chain [lindex $point 0] }
+        }
+        lappend chains $chain
+    }
+    return $chains
+}
+
+# CHAINS
+set dbu [$block getDefUnits]
+set strip_dbu [expr {$scan_strip_height * $dbu}]
+set core_flops {}
+set register_flops {}
+dict for {inst clock} $domain {
+    if {$clock eq "clk"} { lappend core_flops $inst } else { lappend register_flops $inst }
+}
+set chains [snake $core_flops [expr {$scan_chains - 1}] $strip_dbu]
+lappend chains {*}[snake $register_flops 1 $strip_dbu]
+
+# A chain never ends on a register that captures from the other clock, as its scan output would
+# then carry a synchronizer's first stage to a port.
+set stitched {}
+foreach chain $chains {
+    set last [llength $chain]
+    while {[string match *xdom_* [[lindex $chain [incr last -1]] getName]]} {}
+    lappend stitched [concat [lreplace $chain $last $last] [lindex $chain $last]]
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_q"]
+    }
+    $iterm getNet
+}
+
+set index 0
+foreach chain $stitched {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$scan_in getName]]
+        $scan_in connect $net
+    }
+    foreach inst $chain {
+        set iterm [$inst findITerm SCD]
+        $iterm disconnect
+        $iterm connect $net
+        set net [output_net $inst]
+    }
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $net
+    if {[$tied getITermCount] == 1 && [$tied getBTermCount] == 0} {
+        set tie [[lindex [$tied getITerms] 0] getInst]
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tied
+    }
+    puts [format "stitch: chain %d, %s, %d flops, from %s to %s" $index [dict get $domain [lindex $chain 0]] \
+        [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr index
+}
+
+# SCAN ENABLE AND LEGAL PLACEMENT
+# scan_en is under case analysis in both modes, so its tree is built only when asked for by -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+check_placement -verbose
+
+# SAVE
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v
