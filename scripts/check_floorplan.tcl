@@ -1,0 +1,307 @@
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set layout_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/placed.def"}]
+set scan_def [expr {[info exists ::env(CHECK_SCAN_DEF)] ? $::env(CHECK_SCAN_DEF) : "$build/scan.def"}]
+set misses 0
+
+proc judge {ok text} {
+    upvar #0 misses misses
+    if {$ok} {
+        puts "ok   $text"
+    } else {
+        puts "MISS $text"
+        incr misses
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDefUnits]}
+}
+
+proc area {master} {
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# STARTING UTILIZATION
+# Ours counts the cells of the scan-replaced netlist against the core less the macros; the tool's
+# counts the macros as used core, which would hide the density in the channels.
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $liberty_slow { read_liberty $lib }
+read_def $scan_def
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area $master]}]
+    } else {
+        set cell_area [expr {$cell_area + [area $master]}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set ours [expr {$cell_area / ($core_area - $macro_area)}]
+set tools [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "utilization: %.2f%% of the core less the macros (specification), %.2f%% of the core (tool)" \
+    [expr {100 * $ours}] [expr {100 * $tools}]]
+judge [expr {abs($ours - $utilization) <= $utilization_tolerance}] [format \
+    "starting utilization %.2f%% is within %.1f points of %.0f%%" [expr {100 * $ours}] \
+    [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+ord::clear
+
+# LAYOUT
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $liberty_slow { read_liberty $lib }
+read_def $layout_def
+read_sdc $sdc_func
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# OUTLINE
+set aspect [expr {double([$die dx]) / [$die dy]}]
+judge [expr {abs($aspect / $aspect_ratio - 1.0) <= 0.005}] [format "die %.2f x %.2f um has aspect %.3f:1" \
+    [microns [$die dx]] [microns [$die dy]] $aspect]
+
+# MACROS
+set macro_count 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macro_count
+    regexp {(?:^|[./])u_(bank|hits)(\d+)(?:[./]|$)} [$inst getName] -> kind index
+    set macro($kind$index) $inst
+    lappend macro_boxes [$inst getBBox]
+}
+judge [expr {$macro_count == 10}] "$macro_count macros"
+
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+foreach row [list [lsearch -all -inline -not $north_row opening] [lsearch -all -inline -not $south_row opening]] \
+        edge {top bottom} orient {R0 MX} {
+    set previous {}
+    foreach name $row {
+        if {![info exists macro($name)]} {
+            judge 0 "macro $name exists"
+            continue
+        }
+        set inst $macro($name)
+        set box [$inst getBBox]
+        judge [expr {[$inst getOrient] eq $orient}] "$name is $orient (is [$inst getOrient])"
+        set flush [expr {$edge eq "top" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+        judge $flush "$name is flush with the $edge core edge"
+        judge [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}] "$name lies in the core"
+        judge [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}] "$name is on the manufacturing grid"
+        judge [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}] "$name is fixed"
+        if {$previous ne ""} {
+            set gap [microns [expr {[$box xMin] - [[$macro($previous) getBBox] xMax]}]]
+            judge [expr {$gap >= 10.0}] [format "%s is %.1f um east of %s" $name $gap $previous]
+        }
+        set previous $name
+    }
+}
+
+# KEEP-OUTS
+# Every macro's pin edge has a blockage the depth of the pin halo, and no cell enters it or the side halo.
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set pin_halo [expr {round($macro_pin_halo * $dbu)}]
+set side_halo [expr {round($macro_side_halo * $dbu)}]
+set keepouts {}
+foreach name [array names macro] {
+    set box [$macro($name) getBBox]
+    if {[$macro($name) getOrient] eq "R0"} {
+        set strip [list [$box xMin] [expr {[$box yMin] - $pin_halo}] [$box xMax] [$box yMin]]
+    } else {
+        set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pin_halo}]]
+    }
+    set covered 0
+    foreach blockage $blockages {
+        lassign $strip x1 y1 x2 y2
+        if {[$blockage xMin] <= $x1 && [$blockage xMax] >= $x2 && [$blockage yMin] <= $y1 && [$blockage yMax] >= $y2} {
+            set covered 1
+        }
+    }
+    judge $covered "$name has a blockage of $macro_pin_halo um along its pin edge"
+    lappend keepouts $strip [list [expr {[$box xMin] - $side_halo}] [expr {[$box yMin] - $side_halo}] \
+        [expr {[$box xMax] + $side_halo}] [expr {[$box yMax] + $side_halo}]]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach keepout $keepouts {
+        lassign $keepout x1 y1 x2 y2
+        if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+            incr intruders
+            break
+        }
+    }
+}
+judge [expr {$intruders == 0}] "$intruders cells inside the macros' halos"
+
+# PINS
+set north_x1 [[$macro(hits0) getBBox] xMax]
+set north_x2 [[$macro(hits1) getBBox] xMin]
+set south_x1 [[$macro(bank5) getBBox] xMax]
+set south_x2 [[$macro(bank6) getBBox] xMin]
+set west_y1 [[$macro(bank4) getBBox] yMax]
+set west_y2 [[$macro(bank0) getBBox] yMin]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    if {[string match hit_* $name]} {
+        set ok [expr {[$box yMax] == [$die yMax] && $x > $north_x1 && $x < $north_x2 && $layer eq $pin_layer_vertical}]
+    } elseif {[string match clu_* $name]} {
+        set ok [expr {[$box yMin] == [$die yMin] && $x > $south_x1 && $x < $south_x2 && $layer eq $pin_layer_vertical}]
+    } else {
+        set ok [expr {[$box xMin] == [$die xMin] && $y > $west_y1 && $y < $west_y2 && $layer eq $pin_layer_horizontal}]
+    }
+    if {!$ok} { lappend misplaced $name }
+}
+judge [expr {![llength $misplaced]}] "pins by edge: hit_* north between the hit stores, clu_* south between\
+    the inner banks, the rest west between the rows ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+
+# LAYERS
+# Signals may use Metal1 to Metal5 only, the grid Metal1, Metal5 and TopMetal1, and nothing TopMetal2.
+set layer_names [lmap layer [[ord::get_db_tech] getLayers] { $layer getName }]
+lassign [split $route_layers -] low high
+judge [expr {[lsearch $layer_names $low] >= [lsearch $layer_names Metal1]
+    && [lsearch $layer_names $high] <= [lsearch $layer_names Metal5]}] "signal routing on $route_layers"
+set chip_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getTechVia]
+                if {$via ne "NULL" && [[$via getTopLayer] getName] eq $chip_layer} { incr chip_shapes }
+            } elseif {[[$wire getTechLayer] getName] eq $chip_layer} {
+                incr chip_shapes
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq $chip_layer} { incr chip_shapes }
+        }
+    }
+}
+judge [expr {$chip_shapes == 0}] "$chip_shapes shapes on $chip_layer"
+foreach supply {VDD VSS} {
+    set layers {}
+    set bterm [$block findBTerm $supply]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+        }
+    }
+    judge [expr {[llength $layers] && [lsort -unique $layers] eq $strap_layer}] \
+        "$supply pins on [lsort -unique $layers]"
+}
+
+# SCAN CHAINS
+# A chain runs from scan_in[i] through SCD and Q of each flop, buffers allowed between them, to scan_out[i].
+set domain {}
+foreach clock {clk pclk} {
+    foreach cell [all_registers -clock $clock -cells -edge_triggered] {
+        dict set domain [[$block findInst [get_full_name $cell]] getName] $clock
+    }
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match *sdf* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
+}
+
+proc scan_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+            lappend found $inst
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend found {*}[scan_loads [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $found
+}
+
+proc scan_outputs {net} {
+    set found [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend found {*}[scan_outputs [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $found
+}
+
+set stitched [expr {[[$block findBTerm {scan_in[0]}] getNet] ne "NULL"
+    && [llength [scan_loads [[$block findBTerm {scan_in[0]}] getNet]]]}]
+if {!$stitched} {
+    puts "note chains are not stitched yet"
+} else {
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        set clocks {}
+        set last {}
+        while {1} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} break
+            set inst [lindex $loads 0]
+            set name [$inst getName]
+            if {[dict get $scan_flops $name]} {
+                judge 0 "chain $chain passes $name a second time"
+                break
+            }
+            dict set scan_flops $name 1
+            lappend clocks [expr {[dict exists $domain $name] ? [dict get $domain $name] : "none"}]
+            set last $name
+            incr length
+            set net [[$inst findITerm Q] getNet]
+        }
+        judge [expr {"scan_out\[$chain\]" in [scan_outputs $net]}] "chain $chain ends at scan_out\[$chain\]"
+        set want [expr {$chain == $scan_chains - 1 ? "pclk" : "clk"}]
+        judge [expr {[lsort -unique $clocks] eq $want}] "chain $chain has $length flops, all on $want"
+        judge [expr {![string match *xdom_* $last]}] "chain $chain does not end on a crossing register ($last)"
+    }
+    set loose [llength [lsearch -all [dict values $scan_flops] 0]]
+    judge [expr {$loose == 0}] "$loose scan flops outside the chains"
+
+    # scan_en reaches every flop through a tree of at most eight loads a net.
+    set wide 0
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+        if {[llength $loads] > 8} { incr wide }
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    judge [expr {$wide == 0}] "scan_en tree: $wide nets with more than eight loads"
+}
+
+# VERDICT
+puts [expr {$misses ? "check_floorplan: $misses misses" : "check_floorplan: all targets met"}]
+exit [expr {$misses ? 1 : 0}]
