@@ -74,7 +74,7 @@ stitch placed: $(BUILD)/placed.odb
 # REPORTS
 timing-place: $(BUILD)/placed.odb
 	$(call layout,flow/report_timing.tcl,$(LOGS)/timing_place.log)
-	@grep -E '^(wns|tns|hold) ' $(LOGS)/timing_place.log
+	@grep -E '^(wns|tns|hold|accumulate) ' $(LOGS)/timing_place.log
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
