@@ -302,6 +302,51 @@ if {!$stitched} {
     judge [expr {$wide == 0}] "scan_en tree: $wide nets with more than eight loads"
 }
 
+# SPARES
+# The spares hold 2 to 3% of the cell area and spread over the rows; each focus group sits beside the
+# registers that it serves.
+set spare_area 0.0
+set logic_area 0.0
+set spare_points {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [area $master]}]
+        if {[string match spare_grid*_0 [$inst getName]]} { lappend spare_points [$inst getBBox] }
+    } else {
+        set logic_area [expr {$logic_area + [area $master]}]
+    }
+}
+set share [expr {100.0 * $spare_area / $logic_area}]
+judge [expr {$share >= 2.0 && $share <= 3.0}] [format "spares hold %.2f%% of the cell area" $share]
+set columns [llength [lsort -unique [lmap box $spare_points { expr {[$box xMin] * 4 / [$die dx]} }]]]
+set bands [llength [lsort -unique [lmap box $spare_points { expr {[$box yMin] * 4 / [$die dy]} }]]]
+judge [expr {$columns == 4 && $bands >= 3}] \
+    "[llength $spare_points] spare groups reach all four quarters of the length and $bands of the height"
+foreach {label pattern clock} $spare_focus {
+    set targets {}
+    set spares {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_${label}_* $name]} {
+            lappend spares [$inst getBBox]
+        } elseif {[string match $pattern $name] && ![string match spare_* $name]
+                  && [string match *df* [[$inst getMaster] getName]]} {
+            lappend targets [$inst getBBox]
+        }
+    }
+    set nearest 1e9
+    foreach spare $spares {
+        foreach target $targets {
+            set gap [expr {hypot([$spare xMin] - [$target xMin], [$spare yMin] - [$target yMin])}]
+            set nearest [expr {min($nearest, [microns $gap])}]
+        }
+    }
+    judge [expr {[llength $spares] && $nearest <= 50.0}] \
+        [format "spare group %s lies %.1f um from the nearest of its %d registers" $label $nearest [llength $targets]]
+}
+
 # VERDICT
 puts [expr {$misses ? "check_floorplan: $misses misses" : "check_floorplan: all targets met"}]
 exit [expr {$misses ? 1 : 0}]
