@@ -1,4 +1,3 @@
-// Frame-level reference model of the clusterer, written from its interface specification.
 package clutha_model;
 
   // SIZES
