@@ -13,8 +13,8 @@ SDC := $(wildcard constraints/*.sdc)
 
 DESIGN := design.json
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["$(1)"] or []))')
-RTL_FILES := $(call design_key,files)
-RTL_INCLUDES := $(call design_key,inc)
+RTL_FILES := $(if $(wildcard $(DESIGN)),$(call design_key,files))
+RTL_INCLUDES := $(if $(wildcard $(DESIGN)),$(call design_key,inc))
 LIBERTY_SLOW := $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); source $(SETTINGS); puts $$liberty_slow' | tclsh)
 
 export FLOW_BUILD := $(BUILD)
