@@ -66,7 +66,8 @@ set scan_strip_height 20.0
 set rail_width 0.44
 set strap_layer TopMetal1
 set strap_width 2.2
-set strap_pitch 75.6
+# A row piece cut short by a macro feeds only from its own straps, so the pitch bounds its rail length.
+set strap_pitch 50.4
 set strap_offset 13.6
 set macro_strap_layer Metal5
 set macro_strap_width 1.8
