@@ -1,4 +1,3 @@
-"""Copy a flat netlist with some output ports made into plain wires, for the equivalence check."""
 import re
 import sys
 
