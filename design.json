@@ -1,0 +1,71 @@
+{
+  "top": "clutha_htc",
+  "files": [
+    "rtl/clutha_pkg.sv",
+    "rtl/clutha_clock_gate.sv",
+    "rtl/clutha_sram_bank.sv",
+    "rtl/clutha_sram_hits.sv",
+    "rtl/clutha_sync.sv",
+    "rtl/clutha_reset_sync.sv",
+    "rtl/clutha_cdc.sv",
+    "rtl/clutha_regs.sv",
+    "rtl/clutha_ingress.sv",
+    "rtl/clutha_vote.sv",
+    "rtl/clutha_bank.sv",
+    "rtl/clutha_peak.sv",
+    "rtl/clutha_refit.sv",
+    "rtl/clutha_out.sv",
+    "rtl/clutha_seq.sv",
+    "rtl/clutha_htc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "pclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "clutha_htc_tb",
+    "files": [
+      "tb/models/*.v",
+      "tb/clutha_htc_tb.sv"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/clutha_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/clutha_htc.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
