@@ -48,6 +48,7 @@ module clutha_bank
   logic [8:0]  write_address_d;
   logic [15:0] write_data_d;
   logic        write_valid_q;          // vote t-1, drives port B
+  logic        write_vote_q;
   logic [8:0]  write_address_q;
   logic [15:0] write_data_q;
   logic        history1_valid_q;       // vote t-2
@@ -162,10 +163,12 @@ module clutha_bank
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid_q <= 1'b0;
+      write_vote_q <= 1'b0;
       history1_valid_q <= 1'b0;
       saturated_q <= 1'b0;
     end else begin
       write_valid_q <= write_valid_d;
+      write_vote_q <= ~clearing & (stage2_kind_q == OP_VOTE);
       history1_valid_q <= write_valid_q;
       saturated_q <= (stage2_kind_q == OP_VOTE) & overflow;
     end
@@ -186,10 +189,11 @@ module clutha_bank
   assign saturated = saturated_q;
 
   // HAZARD CHECK
-  // The sequencer drains every vote before a scan or clear enters, so port B is never claimed twice.
+  // The sequencer drains every vote before a scan or clear enters, so port B is never claimed
+  // twice and a scan reads a bin only after its last vote is written.
   always_ff @(posedge gated_clk) begin
     if (clearing) begin
-      no_write_conflict: assert ((stage1_kind_q != OP_VOTE) && (stage2_kind_q != OP_VOTE));
+      votes_drained: assert ((stage1_kind_q != OP_VOTE) && (stage2_kind_q != OP_VOTE) && !write_vote_q);
     end
   end
 

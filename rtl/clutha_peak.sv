@@ -18,7 +18,7 @@ module clutha_peak
 );
 
   localparam int BANK_LATENCY = 5;    // vote source, two transport stages, SRAM read, read register
-  localparam int SCAN_SLOTS = 514;    // 512 reads and two empty slots that flush the last column
+  localparam int SCAN_SLOTS = 513;    // 512 reads and an empty slot that flushes the last column
 
   logic                        gated_clk;
   logic                        busy;
@@ -33,8 +33,6 @@ module clutha_peak
   logic [BANK_LATENCY-1:0]     stream_delay_q;
   logic [15:0]                 threshold_q;
 
-  logic [7:0][15:0]            gather_q;
-  logic                        gather_valid_q;
   logic [7:0][15:0]            half_q;          // angles 2m or 2m+1 of one offset
   logic                        half_valid_q;
   logic [9:0]                  half_index_q;
@@ -66,6 +64,8 @@ module clutha_peak
   logic [15:0]                 allowed_d;
   logic [15:0]                 partial_d;
   logic [15:0]                 candidate;
+  logic                        judging;
+  logic [15:0]                 judged;
 
   logic [7:0]                  slot_valid_q;
   logic [7:0]                  slot_upper_q;
@@ -93,7 +93,6 @@ module clutha_peak
               | (issue_kind_q != OP_NONE)
               | issue_stream_q
               | (|stream_delay_q)
-              | gather_valid_q
               | half_valid_q
               | slot_tag_q
               | ranked_tag_q
@@ -157,15 +156,13 @@ module clutha_peak
   assign issue_address = issue_address_q;
 
   // GATHER
-  // One register stage in the middle of each wing, then the half column next to the comparators.
+  // The half column is registered once, in the middle of each wing, and feeds the comparators.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gather_valid_q <= 1'b0;
       half_valid_q <= 1'b0;
       half_index_q <= '0;
     end else begin
-      gather_valid_q <= stream_delay_q[BANK_LATENCY-1];
-      half_valid_q <= gather_valid_q;
+      half_valid_q <= stream_delay_q[BANK_LATENCY-1];
       if (start_scan) begin
         half_index_q <= '0;
       end else if (half_valid_q) begin
@@ -175,8 +172,7 @@ module clutha_peak
   end
 
   always_ff @(posedge gated_clk) begin
-    gather_q <= gather;
-    half_q <= gather_q;
+    half_q <= gather;
   end
 
   assign odd = half_index_q[0];
@@ -201,9 +197,9 @@ module clutha_peak
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       automatic int angle = 2 * m + int'(odd);
-      left_ge[m] = flush_column | ((angle > 0) && (left_value[m] >= half_q[m]));
-      same_ge[m] = flush_column | (same_value[m] >= half_q[m]);
-      right_ge[m] = flush_column | ((angle < 15) && (right_value[m] >= half_q[m]));
+      left_ge[m] = (angle > 0) && (left_value[m] >= half_q[m]);
+      same_ge[m] = same_value[m] >= half_q[m];
+      right_ge[m] = (angle < 15) && (right_value[m] >= half_q[m]);
       above_threshold[m] = (half_q[m] >= threshold_q) && (half_q[m] != 16'h0000);
       beats_earlier[m] = first_column | (((angle == 0) || !left_ge[m]) && !same_ge[m] && ((angle == 15) || !right_ge[m]));
     end
@@ -272,6 +268,10 @@ module clutha_peak
     end
   end
 
+  // The flush slot after offset 255 judges it with no later column, straight from its own flags.
+  assign judging = half_valid_q & ((odd & ~first_column) | flush_column);
+  assign judged = flush_column ? allowed_q : candidate;
+
   // SLOTS
   // Neighbouring angles cannot both win, so angles 2m and 2m+1 share slot m.
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -280,10 +280,10 @@ module clutha_peak
       slot_last_q <= 1'b0;
       slot_valid_q <= '0;
     end else begin
-      slot_tag_q <= half_valid_q & odd & ~first_column;
+      slot_tag_q <= judging;
       slot_last_q <= flush_column;
       for (int m = 0; m < 8; m++) begin
-        slot_valid_q[m] <= half_valid_q & odd & ~first_column & (candidate[2 * m] | candidate[2 * m + 1]);
+        slot_valid_q[m] <= judging & (judged[2 * m] | judged[2 * m + 1]);
       end
     end
   end
@@ -291,8 +291,8 @@ module clutha_peak
   always_ff @(posedge gated_clk) begin
     slot_offset_q <= 8'(column - 9'd1);
     for (int m = 0; m < 8; m++) begin
-      slot_upper_q[m] <= candidate[2 * m + 1];
-      slot_value_q[m] <= candidate[2 * m + 1] ? previous_q[2 * m + 1] : previous_q[2 * m];
+      slot_upper_q[m] <= judged[2 * m + 1];
+      slot_value_q[m] <= judged[2 * m + 1] ? previous_q[2 * m + 1] : previous_q[2 * m];
     end
   end
 

@@ -26,9 +26,9 @@ module clutha_seq
   output logic [15:0]               snap_satvotes
 );
 
-  // Cycles from the closing hit's frame_closed pulse to the scan start, long enough for its two
-  // votes to reach every bank and be written before the first scan read.
-  localparam int DRAIN_CYCLES = 4;
+  // Cycles from the closing hit's frame_closed pulse to the scan start. The first scan read then
+  // reaches each bank one edge after the closing hit's last vote is written there.
+  localparam int DRAIN_CYCLES = 3;
 
   typedef enum logic [1:0] {
     CLEAR_START,
