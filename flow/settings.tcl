@@ -95,3 +95,56 @@ set spare_focus {
 set rc_settings $platform/setRC.tcl
 set place_density 0.60
 set place_seed 1
+
+# CORNERS
+# Sign-off's three corners, each with the SRAM view nearest to it (the fast SRAM view is for -55 C) and
+# the spread on the nominal extraction of capacitance that sign-off applies there.
+set corners {
+    slow_1p08V_125C slow_1p08V_125C 1.12
+    typ_1p20V_25C   typ_1p20V_25C   1.00
+    fast_1p32V_m40C fast_1p32V_m55C 0.88
+}
+foreach {corner sram_corner scale} $corners {
+    set liberty($corner) [list $platform/lib/sg13g2_stdcell_$corner.lib]
+    foreach master $macro_masters {
+        lappend liberty($corner) $sram_root/lib/${master}_$sram_corner.lib
+    }
+    set capacitance_scale($corner) $scale
+}
+set fast_corner fast_1p32V_m40C
+set liberty_fast $liberty($fast_corner)
+set rcx_rules $platform/IHP_rcx_patterns.rules
+
+# CLOCK TREE
+set clock_taps 8
+set clock_trunk_cell sg13g2_buf_16
+set clock_sram_cell sg13g2_buf_8
+set clock_trunk_span 350.0       ;# longest trunk wire without a repeater, um
+set clock_cell_inset 10.0        ;# first trunk buffer from the west core edge, um
+set clock_sram_offset 16.0       ;# SRAM clock buffer below the pin halo, um
+set clock_sram_pair_span 450.0   ;# neighbouring SRAMs closer than this share a clock buffer, um
+set clock_sram_lead 0.5
+set clock_leaf_size 8
+set clock_max_skew 0.15
+set setup_margin 0.05
+set hold_margin 0.1
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set route_threads 8
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# GDS
+set layer_map $platform/sg13g2.map
+set cell_gds $platform/gds/sg13g2_stdcell.gds
+set macro_gds [lmap master $macro_masters { string cat $sram_root/gds/$master.gds }]
+
+# FINAL CHECKS
+set clock_skew_target 0.25
+set clock_insertion_target 2.5
+set final_utilization_limit 0.70   ;# highest final utilization, cells over the core less the macros
+set spare_share_range {0.02 0.03}
+set accumulate_margin 4.5          ;# slack kept at u_refit.accumulate_q for the distance cut, ns
+set source_inset 5.0               ;# supply feed point inside the end of a strap, um
