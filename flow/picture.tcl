@@ -7,5 +7,6 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(PICTURE_DEF)
 
 # IMAGE
-save_image -width 3000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 3000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)
