@@ -24,7 +24,9 @@ export SYNTH_FILES := $(RTL_FILES)
 export SYNTH_INCLUDES := $(RTL_INCLUDES)
 
 .PHONY: all synth floorplan scan pdn spares place stitch placed timing-place check-floorplan \
-    check-floorplan-catches check-flow equiv early ci-flow picture clean FORCE
+    check-floorplan-catches check-flow equiv early ci-flow picture clean FORCE \
+    cts groute droute final routed gds views timing-final check-clock check-final check-catches \
+    power-sources signoff picture-final
 .DELETE_ON_ERROR:
 
 all: placed
@@ -71,10 +73,68 @@ $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb
 
 stitch placed: $(BUILD)/placed.odb
 
+# CLOCK TREE, ROUTING AND FILL
+$(eval $(call stage,cts,$(BUILD)/placed.odb))
+$(eval $(call stage,groute,$(BUILD)/cts.odb))
+$(eval $(call stage,droute,$(BUILD)/groute.odb))
+$(eval $(call stage,final,$(BUILD)/droute.odb))
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+routed: $(BUILD)/final.odb
+
+# GDS
+# KLayout merges the routed DEF with the cells' and SRAMs' own layouts.
+PYTHON_EXE ?= python3
+setting = $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); source $(SETTINGS); puts [join $$$(1)]' | tclsh)
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(SETTINGS)
+	$(PYTHON_EXE) flow/gds.py $< $@ $(call setting,layer_map) $(call setting,tech_lef) $(call setting,cell_lef) \
+	    "$(call setting,macro_lefs)" $(call setting,cell_gds) "$(call setting,macro_gds)" > $(LOGS)/gds.log 2>&1
+
+gds: $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# One nominal extraction; each corner's SPEF scales its capacitance as sign-off does. Each corner's
+# Liberty is written in a session of its own, from constraints without set_driving_cell.
+VIEWS := $(BUILD)/views
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export VIEWS
+view_files := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).func.sdc \
+    $(VIEWS)/$(TOP).shift.sdc $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+$(VIEWS) $(VIEWS)/sdc:
+	mkdir -p $@
+
+$(VIEWS)/$(TOP)_nominal.spef $(VIEWS)/$(TOP).lef &: $(BUILD)/final.odb flow/extract.tcl | $(VIEWS)
+	$(call layout,flow/extract.tcl,$(LOGS)/extract.log)
+
+$(VIEWS)/$(TOP)_%.spef: $(VIEWS)/$(TOP)_nominal.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(call setting,capacitance_scale($*)) PF/' $< > $@
+
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc | $(VIEWS)/sdc
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC)) flow/timing_model.tcl
+	VIEW_CORNER=$* $(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
+
+$(VIEWS)/$(TOP).%.sdc: $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/write_sdc.tcl
+	VIEW_MODE=$* $(call layout,flow/write_sdc.tcl,$(LOGS)/write_sdc_$*.log)
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds | $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).v: $(BUILD)/final.v | $(VIEWS)
+	cp $< $@
+
+views: $(view_files)
+
 # REPORTS
 timing-place: $(BUILD)/placed.odb
 	$(call layout,flow/report_timing.tcl,$(LOGS)/timing_place.log)
 	@grep -E '^(wns|tns|hold|accumulate) ' $(LOGS)/timing_place.log
+
+timing-final: $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef
+	$(call layout,flow/report_final.tcl,$(LOGS)/timing_final.log)
+	@grep -E '^(wns|tns|hold|hold_tns) ' $(LOGS)/timing_final.log
 
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
@@ -102,6 +162,48 @@ $(BUILD)/equiv.pass: $(BUILD)/placed.v $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(BUILD)/placed.v,$(realpath $(BUILD))/equiv,scan_out,$(LOGS))
 	touch $@
 
+# FINAL CHECKS
+# Clock skew and insertion, utilization, spares, outline and the B stepping's margin on the routed
+# layout with its slow-corner parasitics, for what sign-off does not measure.
+FINAL_SPEF := $(VIEWS)/$(TOP)_slow_1p08V_125C.spef
+check-clock: $(BUILD)/final.def $(FINAL_SPEF)
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log); \
+	    status=$$?; grep -E '^(MISS|ok|note|latency|  |check_)' $(LOGS)/check_clock.log; exit $$status
+
+check-final: $(BUILD)/final.def $(FINAL_SPEF)
+	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) $(call layout,scripts/check_final.tcl,$(LOGS)/check_final.log); \
+	    status=$$?; grep -E '^(MISS|ok|note|utilization|fill|check_)' $(LOGS)/check_final.log; exit $$status
+
+# Each final check must fail on a layout that breaks it: one clock tap with a hundred times its wire
+# capacitance, and a DEF with a wider die, fill taken for decap cells and no spares.
+check-catches: $(BUILD)/final.def $(FINAL_SPEF)
+	awk -f scripts/scale_net.awk -v net=clk_tap_0_net -v factor=100 $(FINAL_SPEF) > $(BUILD)/slow_tap.spef
+	! CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/slow_tap.spef \
+	    $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock_catch.log)
+	grep '^MISS clk register skew' $(LOGS)/check_clock_catch.log
+	grep '^MISS clk insertion' $(LOGS)/check_clock_catch.log
+	sed -E -e '/^DIEAREA/s/\( ([0-9]+) ([0-9]+) \) \( ([0-9]+) /( \1 \2 ) ( 2\3 /' \
+	    -e 's/sg13g2_fill_(4|8)/sg13g2_decap_\1/' -e 's/spare_/extra_/g' $(BUILD)/final.def > $(BUILD)/broken.def
+	! CHECK_DEF=$(BUILD)/broken.def CHECK_SPEF=$(FINAL_SPEF) \
+	    $(call layout,scripts/check_final.tcl,$(LOGS)/check_final_catch.log)
+	grep '^MISS die' $(LOGS)/check_final_catch.log
+	grep '^MISS final utilization' $(LOGS)/check_final_catch.log
+	grep '^MISS [0-9]* decap cells' $(LOGS)/check_final_catch.log
+	grep '^MISS spares hold' $(LOGS)/check_final_catch.log
+
+# The supply feed points of the sign-off configuration, for the current outline.
+power-sources: $(BUILD)/final.def
+	CHECK_DEF=$< $(call layout,scripts/power_sources.tcl,$(LOGS)/power_sources.log)
+	sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log
+
+# SIGN-OFF
+# Every level from a clean build to GDS, then the sign-off command and the checks of our own.
+signoff:
+	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb
+	$(MAKE) views
+	signoff run signoff/$(TOP).toml --out build/signoff_full; \
+	    status=$$?; $(MAKE) check-clock check-final check-catches || status=1; exit $$status
+
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
@@ -115,6 +217,11 @@ picture: $(BUILD)/placed.png
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+picture-final: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash -no_init flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_BUILD)
