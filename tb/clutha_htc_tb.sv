@@ -97,6 +97,7 @@ module clutha_htc_tb;
   frame_model #(NUM_PEAKS) model = new;
   int misses = 0;
   bit trace = 1'b0;
+  bit test_mode = 1'b0;
   longint cycle = 0;
 
   function automatic void miss(string text);
@@ -104,6 +105,12 @@ module clutha_htc_tb;
     $display("BENCH FAIL at %0.3f ns, clk cycle %0d: %s", $realtime, cycle, text);
     $error("%s", text);
   endfunction
+
+  // COUNTER REGISTERS AS APB SEES THEM
+  snapshot_t counters_now = '0;
+  snapshot_t counters_before = '0;
+  real either_until = 0.0;
+  frame_expect counters_frame = null;
 
   // RESET HISTORY
   real core_fall_ns = 0.0;
@@ -125,6 +132,10 @@ module clutha_htc_tb;
     real now = $realtime;
     core_fall_ns = now;
     core_resets++;
+    counters_before = counters_now;
+    counters_now = '0;
+    counters_frame = null;
+    either_until = now + 4 * PCLK_NS;
     track_peak_thr.add(now, now + 100.0, PEAK_THR_RESET);
     track_hit_thr.add(now, now + 100.0, HIT_THR_RESET);
     track_spare.add(now, now + 100.0, SPARE_RESET);
@@ -145,6 +156,15 @@ module clutha_htc_tb;
     real now = $realtime;
     apb_fall_ns = now;
     apb_resets++;
+    if (now < either_until) begin
+      counters_before = '0;
+      either_until = FOREVER_NS;
+    end else begin
+      counters_before = counters_now;
+      counters_now = '0;
+      counters_frame = null;
+      either_until = now + 4 * PCLK_NS;
+    end
     shadow_peak_thr = PEAK_THR_RESET;
     shadow_hit_thr = HIT_THR_RESET;
     shadow_spare = SPARE_RESET;
@@ -214,9 +234,6 @@ module clutha_htc_tb;
   longint last_record_cycle = 0;
   real last_record_ns = 0.0;
   longint last_transfer_cycle = 0;
-  snapshot_t last_snapshot = '0;
-  snapshot_t older_snapshot = '0;
-  frame_expect last_handed = null;
 
   bit [255:0] record = '0;
   int beats = 0;
@@ -337,7 +354,7 @@ module clutha_htc_tb;
       core_edges++;
     if (core_phase == CORE_RESET && core_edges > RESET_TAKES)
       core_checked = 1'b1;
-    hit_checked = core_checked && !in_window;
+    hit_checked = core_checked && !in_window && !test_mode;
 
     // hit_ready against the phase
     hit_taken = hit_valid && seen_hit_ready === 1'b1;
@@ -372,11 +389,11 @@ module clutha_htc_tb;
       take_hit(hit_data, hit_sof, hit_eof);
 
     // cluster stream
-    if (core_checked)
+    if (core_checked && !test_mode)
       clu_edge(in_window);
 
     // scan chains are idle in functional mode
-    if (core_checked && seen_scan_out !== 8'h00)
+    if (core_checked && !test_mode && seen_scan_out !== 8'h00)
       miss($sformatf("scan_out is %h in functional mode", seen_scan_out));
   endfunction
 
@@ -389,9 +406,6 @@ module clutha_htc_tb;
     expected.delete();
     next_number = 0;
     frames_handed = 0;
-    last_snapshot = '0;
-    older_snapshot = '0;
-    last_handed = null;
     beats = 0;
     clu_held = 1'b0;
     last_open_cycle = -1;
@@ -503,9 +517,12 @@ module clutha_htc_tb;
 
     frames_handed = (frames_handed + 1) % 65536;
     frame.snapshot = rules.snapshot(frames_handed, frame.hits.size(), frame.results[0]);
-    older_snapshot = last_snapshot;
-    last_snapshot = frame.snapshot;
-    last_handed = frame;
+
+    // A snapshot sent while presetn holds the crossing may be lost, so the registers keep their old value until the next one.
+    counters_before = counters_now;
+    counters_now = frame.snapshot;
+    counters_frame = frame;
+    either_until = (!presetn || apb_rise_ns > now - 200.0) ? FOREVER_NS : now + CROSSING_NS + 2 * PCLK_NS;
     expected.push_back(frame);
     snapshot_jobs.push_back(frame);
   endfunction
@@ -618,7 +635,7 @@ module clutha_htc_tb;
     in_window = apb_in_reset && apb_edges <= 2;
 
     completing = apb_psel && apb_penable && seen_pready === 1'b1;
-    if (apb_checked && !in_window) begin
+    if (apb_checked && !in_window && !test_mode) begin
       if (apb_in_reset && seen_pready !== 1'b0)
         miss("apb_pready is not low during presetn");
       if (seen_pready !== 1'b0 && seen_pready !== 1'b1)
@@ -630,35 +647,29 @@ module clutha_htc_tb;
     end
   end
 
-  // A counter read returns the whole value of the last snapshot, or of the one before while the last is crossing.
+  // A counter read returns one whole snapshot: the last, or the one before while the last is crossing.
   function automatic bit counter_allowed(bit [7:0] address, bit [15:0] value);
-    real since = (last_handed == null) ? 0.0 : last_handed.t_handover;
-    bit fresh = last_handed != null && $realtime < since + CROSSING_NS + 2 * PCLK_NS;
     bit [15:0] now_value;
     bit [15:0] before_value;
     bit found = 1'b0;
-    if (reset_since(since - 2 * CROSSING_NS))
-      return 1'b1;
     case (address)
-      ADDR_FRAMES:  {now_value, before_value} = {last_snapshot.frames, older_snapshot.frames};
-      ADDR_HITS:    {now_value, before_value} = {last_snapshot.hits, older_snapshot.hits};
-      ADDR_DROPPED: {now_value, before_value} = {last_snapshot.dropped, older_snapshot.dropped};
+      ADDR_FRAMES:  {now_value, before_value} = {counters_now.frames, counters_before.frames};
+      ADDR_HITS:    {now_value, before_value} = {counters_now.hits, counters_before.hits};
+      ADDR_DROPPED: {now_value, before_value} = {counters_now.dropped, counters_before.dropped};
       ADDR_CLUSTERS: begin
-        before_value = older_snapshot.clusters;
-        if (last_handed != null)
-          foreach (last_handed.results[n])
-            found |= value == last_handed.results[n].lines;
-        now_value = last_snapshot.clusters;
+        {now_value, before_value} = {counters_now.clusters, counters_before.clusters};
+        if (counters_frame != null)
+          foreach (counters_frame.results[n])
+            found |= value == counters_frame.results[n].lines;
       end
       default: begin
-        before_value = older_snapshot.satvotes;
-        if (last_handed != null)
-          foreach (last_handed.results[n])
-            found |= value == last_handed.results[n].satvotes;
-        now_value = last_snapshot.satvotes;
+        {now_value, before_value} = {counters_now.satvotes, counters_before.satvotes};
+        if (counters_frame != null)
+          foreach (counters_frame.results[n])
+            found |= value == counters_frame.results[n].satvotes;
       end
     endcase
-    return value == now_value || found || (fresh && value == before_value);
+    return value == now_value || found || ($realtime < either_until && value == before_value);
   endfunction
 
   function automatic bit address_fails(bit [7:0] address);
@@ -717,9 +728,8 @@ module clutha_htc_tb;
       endcase
       if ((address <= ADDR_STATUS || address_fails(address)) && rdata !== wanted)
         miss($sformatf("APB read of %h gives %h, expected %h", address, rdata, wanted));
-      if (address >= ADDR_FRAMES && !address_fails(address) && !reset_met && !counter_allowed(address, rdata))
-        miss($sformatf("APB read of counter %h gives %h, which is in neither the last snapshot (%s) nor, while that crosses, the one before",
-                       address, rdata, counters_text(last_snapshot)));
+      if (address >= ADDR_FRAMES && !address_fails(address) && !counter_allowed(address, rdata))
+        miss($sformatf("APB read of counter %h gives %h; the last snapshot is %s", address, rdata, counters_text(counters_now)));
     end else if (!address_fails(address) && address <= ADDR_SPARE && presetn) begin
       real now = $realtime;
       real settles = rst_n ? now + CROSSING_NS : FOREVER_NS;
@@ -820,17 +830,10 @@ module clutha_htc_tb;
     end
   endfunction
 
-  // counters right after a reset read zero, or after presetn alone also the last snapshot
-  task automatic check_counters_after_reset(bit core);
+  // every counter read is judged against the registers' expected content
+  task automatic read_all_counters();
     snapshot_t counters;
-    snapshot_t last = last_snapshot;
     read_counters(counters);
-    if (counters == '0)
-      return;
-    if (!core && (counters.frames == last.frames || counters.frames == 0) && (counters.hits == last.hits || counters.hits == 0)
-        && (counters.dropped == last.dropped || counters.dropped == 0))
-      return;
-    miss($sformatf("counters after a reset read %s", counters_text(counters)));
   endtask
 
   // TEST HELPERS
@@ -995,17 +998,29 @@ module clutha_htc_tb;
   // random frames, gaps, strays, offers changed or withdrawn, random clu_ready and control writes
   task automatic test_random();
     hit_t hits [$];
+    prng reader_random = new(longint'(seed) * 7 + 5);
+    bit reading = 1'b1;
     start_up(250.0 + random.range(0, 40), 230.0 + random.range(0, 40));
     source_changes = 1'b1;
     set_controls(16'(random.range(16'h0200, 16'h1800)), 16'(random.range(0, 200)), 16'(random.next()));
     wait_ready();
+
+    // counter reads at random times, against snapshots crossing
+    fork
+      while (reading) begin
+        bit [15:0] value;
+        wait_cycles(reader_random.range(20, 400));
+        if (reading)
+          apb_read(8'(ADDR_FRAMES + 2 * reader_random.range(0, 4)), value);
+      end
+    join_none
     for (int f = 0; f < 24; f++) begin
       int pick = random.range(0, 99);
       int size = (pick < 15) ? random.range(1, 8) : (pick < 50) ? random.range(9, 150) : random.range(151, FRAME_HITS);
       int high = random.chance(15) ? 4095 : random.range(200, 2000);
       int rates [4] = '{100, 80, 40, 10};
 
-      if (random.chance(25))
+      if (random.chance(40))
         repeat (random.range(1, 3))
           send_hit(make_hit(random.range(0, 255), random.range(0, 255), random.range(0, 4095)), 1'b0, random.chance(40), random.range(0, 3));
       track_frame(hits, size, random.range(0, 5), high / 4, high, random.range(0, 300));
@@ -1027,6 +1042,8 @@ module clutha_htc_tb;
       if (random.chance(50))
         wait_source();
     end
+    wait_source();
+    reading = 1'b0;
   endtask
 
   // clu_ready low across two frames, then frames back to back
@@ -1118,7 +1135,7 @@ module clutha_htc_tb;
       apb_read(ADDR_PEAK_THR, value);
       apb_read(ADDR_HIT_THR, value);
     end
-    check_counters_after_reset(1'b1);
+    read_all_counters();
     counter_checks = 1'b1;
     closed_before = frames_closed;
     wait_handover(closed_before);
@@ -1139,7 +1156,7 @@ module clutha_htc_tb;
     #(random.range(0, 8000) / 1000.0);
     pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
     source_flush();
-    check_counters_after_reset(1'b1);
+    read_all_counters();
     counter_checks = 1'b1;
     ready_percent = 100;
     track_frame(hits, 300, 4, 20, 700, 160);
@@ -1187,7 +1204,7 @@ module clutha_htc_tb;
     apb_read(ADDR_PEAK_THR, value);
     apb_read(ADDR_HIT_THR, value);
     apb_read(ADDR_SPARE, value);
-    check_counters_after_reset(1'b0);
+    read_all_counters();
     counter_checks = 1'b1;
     closed_before = frames_closed;
     wait_handover(closed_before);
@@ -1227,7 +1244,7 @@ module clutha_htc_tb;
     apb_read(ADDR_HIT_THR, value);
     apb_read(ADDR_SPARE, value);
     apb_read(ADDR_STATUS, value);
-    check_counters_after_reset(core);
+    read_all_counters();
     counter_checks = 1'b1;
     if (core)
       wait_ready();
@@ -1438,9 +1455,46 @@ module clutha_htc_tb;
     send_frame(hits, 5, 2);
     wait_quiet();
 
+    // drops right after a hand-over belong to the next snapshot
+    track_frame(hits, 60, 2, 200, 1200, 200);
+    send_frame(hits);
+    repeat (3)
+      send_hit(make_hit(random.range(0, 255), random.range(0, 255), 1000), 1'b0, random.chance(50));
     track_frame(hits, 100, 3, 200, 1200, 200);
     send_frame(hits);
+    repeat (2)
+      send_hit(make_hit(random.range(0, 255), random.range(0, 255), 1000), 1'b0, 1'b0);
+    track_frame(hits, 30, 2, 200, 1200, 200);
+    send_frame(hits);
   endtask
+
+  // two points that share bins (angle, offset) and (angle + 1, offset) and no other bin
+  function automatic bit find_tie_pair(int angle, output int first_x, output int first_y, output int second_x, output int second_y);
+    for (int tries = 0; tries < 70000; tries++) begin
+      int x = (tries < 5000) ? random.range(0, 255) : (tries - 5000) % 256;
+      int y = (tries < 5000) ? random.range(0, 255) : (tries - 5000) / 256;
+      int offset = offset_of(angle, x, y);
+      if (offset_of(angle + 1, x, y) == offset)
+        for (int dy = -6; dy <= 6; dy++)
+          for (int dx = -6; dx <= 6; dx++) begin
+            int other_x = x + dx;
+            int other_y = y + dy;
+            bit apart = 1'b1;
+            if ((dx == 0 && dy == 0) || other_x < 0 || other_x > 255 || other_y < 0 || other_y > 255)
+              continue;
+            if (offset_of(angle, other_x, other_y) != offset || offset_of(angle + 1, other_x, other_y) != offset)
+              continue;
+            for (int k = 0; k < ANGLES; k++)
+              if (k != angle && k != angle + 1 && offset_of(k, other_x, other_y) == offset_of(k, x, y))
+                apart = 1'b0;
+            if (apart) begin
+              {first_x, first_y, second_x, second_y} = {x, y, other_x, other_y};
+              return 1'b1;
+            end
+          end
+    end
+    return 1'b0;
+  endfunction
 
   // saturation, plateaus, ridges, thresholds and candidate counts
   task automatic test_peaks();
@@ -1526,6 +1580,39 @@ module clutha_htc_tb;
     send_frame(hits);
     wait_quiet();
 
+    // exact and near ties between neighbouring bins, with bit 4 of the value clear and set
+    for (int variant = 0; variant < 3; variant++) begin
+      hits.delete();
+      for (int p = 0; p < 8; p++)
+        add_point(hits, random.range(0, 255), random.range(0, 255), (variant == 0) ? 960 : (variant == 1) ? 964 : 900 + 3 * p, 4);
+      shuffle_hits(random, hits);
+      send_frame(hits);
+      wait_quiet();
+    end
+
+    // an exact tie of angle k and k + 1 at one offset as the highest bin, for every k, at values with most bits clear
+    set_controls(16'h0100, 16'h0000, 16'h0000);
+    for (int angle = 0; angle < ANGLES - 1; angle++)
+      for (int count = 4; count <= 8; count += 4) begin
+        int first_x;
+        int first_y;
+        int second_x;
+        int second_y;
+        if (!find_tie_pair(angle, first_x, first_y, second_x, second_y)) begin
+          miss($sformatf("no pair of points ties angles %0d and %0d", angle, angle + 1));
+          continue;
+        end
+        hits.delete();
+        add_point(hits, first_x, first_y, 2048, count);
+        add_point(hits, second_x, second_y, 2048, count);
+        shuffle_hits(random, hits);
+        check = model.run(hits, 0, 16'h0100, 0, 0);
+        if (check.lines == 0 || check.line[0].angle != angle || check.line[0].value != 16'(4096 * count))
+          miss($sformatf("test frame for the tie of angles %0d and %0d does not lead with it", angle, angle + 1));
+        send_frame(hits);
+      end
+    wait_quiet();
+
     // ties: two separate points of equal energy
     hits.delete();
     add_point(hits, 40, 200, 1000, 3);
@@ -1609,6 +1696,73 @@ module clutha_htc_tb;
   endtask
 
 
+  // test mode: the reset synchronizers are bypassed only with scan_mode high
+  task automatic test_scan_mode();
+    hit_t hits [$];
+    start_up(250.0 + random.range(0, 40), 230.0 + random.range(0, 40));
+    set_controls(16'h0300, 16'h0000, 16'h0000);
+    wait_ready();
+    track_frame(hits, 100, 3, 200, 1200, 200);
+    send_frame(hits);
+    wait_quiet();
+
+    // functional mode: the assertion of rst_n waits for clk
+    @(posedge clk);
+    #(2.0);
+    if (hit_ready !== 1'b1)
+      miss("hit_ready is not high before the test's reset");
+    rst_n = 1'b0;
+    note_core_fall();
+    #(1.0);
+    if (hit_ready !== 1'b1)
+      miss("rst_n acted on hit_ready before a clk edge; its assertion is synchronized in functional mode");
+    #(RESET_MIN_NS - 1.0);
+    rst_n = 1'b1;
+    note_core_rise();
+    wait_ready();
+
+    // test mode: both resets act at once
+    @(posedge clk);
+    #(DRIVE_NS);
+    scan_mode = 1'b1;
+    test_mode = 1'b1;
+    wait_cycles(4);
+    @(posedge clk);
+    #(2.0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    note_core_fall();
+    note_apb_fall();
+    #(1.0);
+    if (hit_ready !== 1'b0 || clu_valid !== 1'b0)
+      miss("with scan_mode high, rst_n did not act at once on hit_ready and clu_valid");
+    #(RESET_MIN_NS - 1.0);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    note_core_rise();
+    note_apb_rise();
+    wait_cycles(600);
+    @(posedge clk);
+    #(DRIVE_NS);
+    scan_mode = 1'b0;
+    wait_cycles(4);
+
+    // back to functional mode through both resets
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    note_core_fall();
+    note_apb_fall();
+    test_mode = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    note_core_rise();
+    note_apb_rise();
+    after_reset(1'b1);
+    track_frame(hits, 200, 3, 200, 1200, 200);
+    send_frame(hits);
+  endtask
+
   // MAIN
   initial begin
     real watchdog_ns;
@@ -1651,6 +1805,7 @@ module clutha_htc_tb;
       "frames":     test_frames();
       "peaks":      test_peaks();
       "apb":        test_apb();
+      "scan_mode":  test_scan_mode();
       default:      miss($sformatf("unknown test %s", test_name));
     endcase
     end_run();
