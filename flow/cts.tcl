@@ -1,19 +1,19 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 
-# DATABASE
-define_corners slow fast
-foreach lib $liberty_slow { read_liberty -corner slow $lib }
-foreach lib $liberty_fast { read_liberty -corner fast $lib }
-read_db $build/placed.odb
-read_sdc $sdc_func
-source $rc_settings
-set_routing_layers -signal $route_layers
+set database $build/placed.odb
+source flow/scenes.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic, and an output register's Q also
+# feeds its own load mux.
+buffer_ports -inputs -outputs
+detailed_placement
 
 # CHANNEL
 # The trunk runs along the middle of the channel between the two rows of macros.
@@ -305,7 +305,7 @@ report_clock_latency
 # Port budgets count from the mean register latency, so the constraints are read again now that the tree
 # stands. Hold gets a margin because the SRAM inputs need it.
 set ::clock_tree_built 1
-read_sdc $sdc_func
+foreach mode {func shift} sdc [list $sdc_func $sdc_shift] { read_sdc -mode $mode $sdc }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -313,9 +313,10 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts [format "cts: %s setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene]]
+}
 
 # SAVE
 write_db $build/cts.odb

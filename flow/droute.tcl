@@ -1,15 +1,9 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 
-# DATABASE
-define_corners slow fast
-foreach lib $liberty_slow { read_liberty -corner slow $lib }
-foreach lib $liberty_fast { read_liberty -corner fast $lib }
-read_db $build/groute.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
-source $rc_settings
-set_routing_layers -signal $route_layers
+set database $build/groute.odb
+source flow/scenes.tcl
 set_thread_count $route_threads
 
 # DETAILED ROUTE

@@ -1,15 +1,9 @@
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
 
-# DATABASE
-define_corners slow fast
-foreach lib $liberty_slow { read_liberty -corner slow $lib }
-foreach lib $liberty_fast { read_liberty -corner fast $lib }
-read_db $build/cts.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
-source $rc_settings
-set_routing_layers -signal $route_layers
+set database $build/cts.odb
+source flow/scenes.tcl
 
 # LAYER ADJUSTMENTS
 # Crowded Metal2 slows the router most, so the lower layers keep more of their tracks free.
@@ -23,14 +17,12 @@ global_route -congestion_report_file $build/logs/groute_congestion.rpt -verbose
 
 # TIMING ON THE ROUTES
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental
+check_placement -verbose
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -38,9 +30,10 @@ check_placement -verbose
 check_antennas
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts [format "groute: %s setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene]]
+}
 
 # SAVE
 write_db $build/groute.odb
