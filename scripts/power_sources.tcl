@@ -12,7 +12,7 @@ set dbu [$block getDefUnits]
 # The chip is taken to join each TopMetal1 strap where its own TopMetal2 supply rails cross the block's
 # north and south edges, so every strap is fed at both ends, source_inset inside them.
 puts "\[power\]"
-puts "workload = \"test=workload\""
+puts "workload = \"+test=workload\""
 foreach net {VDD VSS} {
     set straps {}
     foreach bpin [[$block findBTerm $net] getBPins] {

@@ -51,7 +51,7 @@ reason = "both resets are asynchronous pins, each synchronized into both clocks,
 # the block's north and south edges, so every strap is fed at both ends. The points are printed by
 # scripts/power_sources.tcl (make power-sources) and follow the outline, which is fixed at RTL freeze.
 [power]
-workload = "test=workload"
+workload = "+test=workload"
 sources.VDD = [
     ["TopMetal1", 46.960, 8.560],
     ["TopMetal1", 46.960, 675.620],
