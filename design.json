@@ -46,8 +46,28 @@
   "bench": {
     "top": "clutha_htc_tb",
     "files": [
-      "tb/models/*.v",
+      "model/clutha_model.sv",
+      "tb/clutha_tb_pkg.sv",
+      "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+      "tb/models/RM_IHPSG13_2P_512x16_c2_bm_bist.v",
       "tb/clutha_htc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=stall",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_min",
+      "+test=controls",
+      "+test=frames",
+      "+test=peaks",
+      "+test=apb",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/spec.rst",
