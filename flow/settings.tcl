@@ -40,7 +40,7 @@ set core_margin_x 4.80   ;# least side margin
 set core_margin_y 3.78
 set macro_spacing 20.0
 set macro_pin_halo 12.0
-set macro_side_halo 2.0
+set macro_side_halo 2.5           ;# the cells draw NWell 0.24 um past their outline and the SRAMs to their edge; NW.b1 wants 1.8 um of PWell between
 set row_min_width 30.0
 set north_row {bank0 bank1 hits0 opening hits1 bank2 bank3}
 set south_row {bank4 bank5 opening bank6 bank7}
