@@ -13,7 +13,6 @@ set core [$block getCoreArea]
 # Sign-off wants a buffer between every switching port and the logic, and an output register's Q also
 # feeds its own load mux.
 buffer_ports -inputs -outputs
-detailed_placement
 
 # CHANNEL
 # The trunk runs along the middle of the channel between the two rows of macros.
@@ -32,6 +31,35 @@ foreach inst $macros {
     }
 }
 set trunk_y [expr {($channel_bottom + $channel_top) / 2}]
+
+# SRAM OUTPUT BUFFERS
+# An SRAM output may drive 64 fF, and the estimates before routing read a long wire lighter than the
+# extraction does. Every output with a load farther than sram_output_reach gets a buffer at its pin,
+# just outside the pin halo.
+set buffered 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set y [expr {[$inst getOrient] eq "R0" ? [$box yMin] - round(($macro_pin_halo + 1.0) * $dbu)
+        : [$box yMax] + round(($macro_pin_halo + 1.0) * $dbu)}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set reach 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lassign [$load getAvgXY] found x load_y
+            set reach [expr {max($reach, abs($x - $pin_x) + abs($load_y - $pin_y))}]
+        }
+        if {$reach <= $sram_output_reach * $dbu} continue
+        insert_buffer -buffer_cell $sram_output_cell -net [$net getName] \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name sram_out -net_name sram_out
+        incr buffered
+    }
+}
+puts "cts: $buffered SRAM outputs buffered at their pins"
+detailed_placement
 
 proc add_buffer {name master input x y} {
     upvar #0 block block db db

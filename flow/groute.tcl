@@ -15,9 +15,11 @@ foreach {layer adjustment} $route_adjustments {
 # Without -allow_congestion the route stops on any overflow that is left, and the stage fails with it.
 global_route -congestion_report_file $build/logs/groute_congestion.rpt -verbose
 
-# TIMING ON THE ROUTES
+# REPAIRS ON THE ROUTES
+# Capacitance and slew keep a margin, because sign-off reads the wires 12% heavier at the slow corner.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

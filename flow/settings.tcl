@@ -124,6 +124,8 @@ set clock_cell_inset 10.0        ;# first trunk buffer from the west core edge, 
 set clock_sram_offset 16.0       ;# SRAM clock buffer below the pin halo, um
 set clock_sram_pair_span 450.0   ;# neighbouring SRAMs closer than this share a clock buffer, um
 set clock_sram_lead 0.5
+set sram_output_reach 60.0       ;# an SRAM output with a load farther than this gets a buffer at its pin, um
+set sram_output_cell sg13g2_buf_4
 set clock_leaf_size 8
 set clock_max_skew 0.15
 set setup_margin 0.05
@@ -131,6 +133,8 @@ set hold_margin 0.1
 
 # ROUTING
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_cap_margin 20
+set route_slew_margin 20
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set route_threads 8
