@@ -82,6 +82,8 @@ proc output_net {inst} {
     $iterm getNet
 }
 
+set scan_out_gate [[ord::get_db] findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set index 0
 foreach chain $stitched {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
@@ -96,15 +98,19 @@ foreach chain $stitched {
         $iterm connect $net
         set net [output_net $inst]
     }
+    # The chain leaves through an AND with scan_mode, so scan_out stays low in functional mode as the
+    # RTL has it. The gate takes the place of the tie cell that held the port low.
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $net
-    if {[$tied getITermCount] == 1 && [$tied getBTermCount] == 0} {
-        set tie [[lindex [$tied getITerms] 0] getInst]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
-    }
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    set location [$tie getLocation]
+    odb::dbInst_destroy $tie
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $tied
+    $gate setLocation {*}$location
+    $gate setPlacementStatus PLACED
     puts [format "stitch: chain %d, %s, %d flops, from %s to %s" $index [dict get $domain [lindex $chain 0]] \
         [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
