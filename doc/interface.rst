@@ -328,14 +328,14 @@ A beat is transferred on a rising ``clk`` edge at which ``clu_valid`` and ``clu_
 Frame timing
 ------------
 
-Each frame passes through four phases: input, vote drain, scan and refit with output. The scan of frame N starts when its votes have drained (at most 16 cycles after the closing transfer) and the last beat of frame N-1's clusters has been taken, or frame N-1 had no line. The scan takes 512 cycles. At its end frame N's line list is handed to the refit, and ``hit_ready`` rises within 4 cycles, so frame N+1's input overlaps frame N's refit and output.
+Each frame passes through four phases: input, vote drain, scan and refit with output. The scan of frame N starts within 16 cycles of the later of two events: the transfer that closes frame N, and the transfer of the last beat of frame N-1's clusters (or the hand-over of frame N-1, if it had no line). The scan takes 512 cycles. At its end frame N's line list is handed to the refit, and ``hit_ready`` rises within 4 cycles, so frame N+1's input overlaps frame N's refit and output.
 
 With a source that always offers and a receiver that is always ready, a 512-hit frame starts at most every 1,600 cycles, counted between the first transfers of consecutive frames, and inside a frame at most every 2 cycles is there a transfer.
 
 Registers
 ---------
 
-The register file is an APB slave of 16-bit registers at even byte addresses. Every transfer has one wait state: ``apb_pready`` is low in the first cycle of the access phase and high in the second. ``apb_prdata`` carries the read data in the cycle in which ``apb_pready`` is high and is zero at other times. ``apb_pslverr`` is high only in that cycle and only for an odd or unmapped address. A write to an unmapped or odd address changes nothing, and a read of one returns zero. Writes to read-only registers are ignored without error.
+The register file is an APB slave of 16-bit registers at even byte addresses. Every transfer has one wait state: ``apb_pready`` is low in the first cycle of the access phase and high in the second. ``apb_prdata`` carries the read data in the cycle in which ``apb_pready`` is high for a read, and is zero at all other times, writes included. ``apb_pslverr`` is high only in that cycle and only for an odd or unmapped address. A write to an unmapped or odd address changes nothing, and a read of one returns zero. Writes to read-only registers are ignored without error.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +399,7 @@ A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stag
 Counters
 ~~~~~~~~
 
-The read-only counters are updated together, once a frame, from a snapshot that the core sends when the frame's line list is handed to the refit. A read returns one whole snapshot's value of the register it reads; two reads can come from different snapshots, and ``FRAMES`` tells them apart. The snapshot reaches the registers within 300 ns of the hand-over. Hits dropped while no frame is handed over are counted into the next snapshot.
+The read-only counters are updated together, once a frame, from a snapshot that the core sends when the frame's line list is handed to the refit. Every frame is handed over, one with no line too, so ``FRAMES`` reads 1 after the first frame. ``DROPPED`` counts the hits dropped up to the hand-over; a hit dropped after it belongs to the next snapshot. A read returns one whole snapshot's value of the register it reads; two reads can come from different snapshots, and ``FRAMES`` tells them apart. The snapshot reaches the registers within 300 ns of the hand-over. Hits dropped while no frame is handed over are counted into the next snapshot. After either reset the counters read 0 until the next snapshot arrives.
 
 Reset
 -----
@@ -417,13 +417,14 @@ Each reset acts on its own domain, and both act on the crossings between the dom
      - the control registers, and the APB port, which keeps working
    * - ``presetn``
      - the control registers (back to their reset values), the counters (read 0), the core's copy of the controls
-     - frames in progress, which keep the controls that they took
+     - frames in progress, which keep the controls that they took, and the core's own counts (``FRAMES`` goes on from its value before the reset)
 
 Details:
 
 - ``rst_n`` takes effect within three ``clk`` cycles of its falling edge. A hit or beat transferred in that window is lost with the frame. ``hit_ready`` and ``clu_valid`` are low from then on. A cluster can be cut short, and the receiver must discard a cluster that did not end with ``clu_last``. After release the bins are cleared and ``hit_ready`` rises 512 to 520 cycles later.
 - After either reset ends, the register file sends the whole control set to the core again, so the first frame after ``rst_n`` uses the programmed controls and the first frame after ``presetn`` uses the reset values. The resend takes less than 300 ns, far inside the clear pass.
-- Across a ``presetn`` pulse, a stage that takes a control while the core's copy is being reset or resent sees the old value or the reset value, one of the two.
+- Across a ``presetn`` pulse, a stage that takes a control while the core's copy is being reset or resent sees the old value or the reset value, one of the two. A snapshot that is crossing when ``presetn`` falls may land or be lost.
+- The assertion of ``rst_n`` changes no output before a ``clk`` edge.
 - ``presetn`` takes effect at the second ``pclk`` edge after its falling edge, so a transfer can still complete in that window. From then on, and for up to four ``pclk`` cycles after ``presetn`` rises, ``apb_pready`` stays low. A transfer held over the reset completes afterwards as a fresh transfer, with the registers at their reset values.
 - While ``rst_n`` is asserted the APB port keeps working, and writes taken then reach the core when the resend runs.
 
@@ -449,7 +450,7 @@ Concurrent requests
 Test mode
 ---------
 
-In functional mode ``scan_mode`` and ``scan_en`` must be low. With ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and the SRAMs are held disabled. With ``scan_en`` high every clock gate is open and the eight scan chains shift from ``scan_in`` to ``scan_out``. Chain 7 holds the ``pclk`` domain alone.
+In functional mode ``scan_mode`` and ``scan_en`` must be low. With ``scan_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly, and the SRAMs are held disabled. With ``scan_en`` high every clock gate is open and the eight scan chains shift from ``scan_in`` to ``scan_out``. Chain 7 holds the ``pclk`` domain alone. Each ``scan_out`` passes its chain only while ``scan_mode`` is high and is 0 otherwise.
 
 B stepping
 ----------
