@@ -74,9 +74,9 @@ $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb
 stitch placed: $(BUILD)/placed.odb
 
 # CLOCK TREE, ROUTING AND FILL
-$(eval $(call stage,cts,$(BUILD)/placed.odb))
-$(eval $(call stage,groute,$(BUILD)/cts.odb))
-$(eval $(call stage,droute,$(BUILD)/groute.odb))
+$(eval $(call stage,cts,$(BUILD)/placed.odb flow/scenes.tcl))
+$(eval $(call stage,groute,$(BUILD)/cts.odb flow/scenes.tcl))
+$(eval $(call stage,droute,$(BUILD)/groute.odb flow/scenes.tcl))
 $(eval $(call stage,final,$(BUILD)/droute.odb))
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
