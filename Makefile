@@ -78,6 +78,8 @@ $(eval $(call stage,cts,$(BUILD)/placed.odb flow/scenes.tcl))
 $(eval $(call stage,groute,$(BUILD)/cts.odb flow/scenes.tcl))
 $(eval $(call stage,droute,$(BUILD)/groute.odb flow/scenes.tcl))
 $(eval $(call stage,final,$(BUILD)/droute.odb))
+# Make keeps the date that it read for a file written beside another target, so it would not see a new
+# final.def or final.v as new. Rules that read them depend on final.odb instead.
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
 
 routed: $(BUILD)/final.odb
@@ -86,8 +88,8 @@ routed: $(BUILD)/final.odb
 # KLayout merges the routed DEF with the cells' and SRAMs' own layouts.
 PYTHON_EXE ?= python3
 setting = $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); source $(SETTINGS); puts [join $$$(1)]' | tclsh)
-$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py $(SETTINGS)
-	$(PYTHON_EXE) flow/gds.py $< $@ $(call setting,layer_map) $(call setting,tech_lef) $(call setting,cell_lef) \
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(SETTINGS)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ $(call setting,layer_map) $(call setting,tech_lef) $(call setting,cell_lef) \
 	    "$(call setting,macro_lefs)" $(call setting,cell_gds) "$(call setting,macro_gds)" > $(LOGS)/gds.log 2>&1
 
 gds: $(BUILD)/final.gds
@@ -122,8 +124,8 @@ $(VIEWS)/$(TOP).%.sdc: $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/write_sd
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds | $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).v: $(BUILD)/final.v | $(VIEWS)
-	cp $< $@
+$(VIEWS)/$(TOP).v: $(BUILD)/final.odb | $(VIEWS)
+	cp $(BUILD)/final.v $@
 
 views: $(view_files)
 
@@ -166,17 +168,17 @@ $(BUILD)/equiv.pass: $(BUILD)/placed.v $(SYNTH_NETLIST)
 # Clock skew and insertion, utilization, spares, outline and the B stepping's margin on the routed
 # layout with its slow-corner parasitics, for what sign-off does not measure.
 FINAL_SPEF := $(VIEWS)/$(TOP)_slow_1p08V_125C.spef
-check-clock: $(BUILD)/final.def $(FINAL_SPEF)
+check-clock: $(BUILD)/final.odb $(FINAL_SPEF)
 	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log); \
 	    status=$$?; grep -E '^(MISS|ok|note|latency|  |check_)' $(LOGS)/check_clock.log; exit $$status
 
-check-final: $(BUILD)/final.def $(FINAL_SPEF)
+check-final: $(BUILD)/final.odb $(FINAL_SPEF)
 	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) $(call layout,scripts/check_final.tcl,$(LOGS)/check_final.log); \
 	    status=$$?; grep -E '^(MISS|ok|note|utilization|fill|check_)' $(LOGS)/check_final.log; exit $$status
 
 # Each final check must fail on a layout that breaks it: one clock tap with a hundred times its wire
 # capacitance, and a DEF with a wider die, fill taken for decap cells and no spares.
-check-catches: $(BUILD)/final.def $(FINAL_SPEF)
+check-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 	awk -f scripts/scale_net.awk -v net=clk_tap_0_net -v factor=100 $(FINAL_SPEF) > $(BUILD)/slow_tap.spef
 	! CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/slow_tap.spef \
 	    $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock_catch.log)
@@ -192,8 +194,8 @@ check-catches: $(BUILD)/final.def $(FINAL_SPEF)
 	grep '^MISS spares hold' $(LOGS)/check_final_catch.log
 
 # The supply feed points of the sign-off configuration, for the current outline.
-power-sources: $(BUILD)/final.def
-	CHECK_DEF=$< $(call layout,scripts/power_sources.tcl,$(LOGS)/power_sources.log)
+power-sources: $(BUILD)/final.odb
+	CHECK_DEF=$(BUILD)/final.def $(call layout,scripts/power_sources.tcl,$(LOGS)/power_sources.log)
 	sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log
 
 # SIGN-OFF
@@ -219,7 +221,7 @@ $(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
 	    openroad -exit -no_splash -no_init flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 picture-final: $(BUILD)/final.png
-$(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
+$(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash -no_init flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
