@@ -1161,6 +1161,28 @@ module clutha_htc_tb;
     ready_percent = 100;
     track_frame(hits, 300, 4, 20, 700, 160);
     send_frame(hits);
+    wait_quiet();
+
+    // reset during the refit, anywhere from the hand-over to the last hit, then a checked frame
+    for (int trial = 0; trial < 6; trial++) begin
+      int size = random.range(16, 200);
+      track_frame(hits, size, 3, 100, 900, 150);
+      send_frame(hits);
+      ready_percent = random.chance(50) ? 100 : 30;
+      closed_before = frames_closed;
+      wait_handover(closed_before);
+      counter_checks = 1'b0;
+      wait_cycles(random.range(0, size + 16));
+      #(random.range(0, 8000) / 1000.0);
+      pulse_reset(1'b1, 1'b0, RESET_MIN_NS);
+      source_flush();
+      read_all_counters();
+      counter_checks = 1'b1;
+      ready_percent = 100;
+      track_frame(hits, random.range(16, 200), 3, 100, 900, 150);
+      send_frame(hits);
+      wait_quiet();
+    end
   endtask
 
   // presetn alone in mid-traffic, with accesses at once after it and one held over it
@@ -1725,6 +1747,7 @@ module clutha_htc_tb;
     @(posedge clk);
     #(DRIVE_NS);
     scan_mode = 1'b1;
+    srams_disabled = 1'b1;
     test_mode = 1'b1;
     wait_cycles(4);
     @(posedge clk);
@@ -1741,10 +1764,21 @@ module clutha_htc_tb;
     presetn = 1'b1;
     note_core_rise();
     note_apb_rise();
-    wait_cycles(600);
+
+    // Hits are offered in test mode too. The frames' results are not specified there, but the
+    // SRAM models fail the run if either hit store or any bank is enabled while scan_mode is high.
+    for (int f = 0; f < 2; f++) begin
+      track_frame(hits, random.range(20, 40), 2, 200, 1200, 200);
+      send_frame(hits);
+    end
+    for (int waited = 0; waited < 2500 && !source_idle(); waited++)
+      wait_cycles(1);
+    source_flush();
+    wait_cycles(40);
     @(posedge clk);
     #(DRIVE_NS);
     scan_mode = 1'b0;
+    srams_disabled = 1'b0;
     wait_cycles(4);
 
     // back to functional mode through both resets

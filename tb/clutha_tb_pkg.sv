@@ -3,6 +3,10 @@ package clutha_tb_pkg;
 
   localparam real FOREVER_NS = 1.0e18;
 
+  // The bench sets this while scan_mode is high, when every SRAM enable must be held low.
+  // The SRAM models read it, because the macro pins are the only place where that shows.
+  bit srams_disabled = 1'b0;
+
   // RANDOM NUMBERS
   // An own generator keeps every run repeatable from its seed, whatever the simulator.
   class prng;

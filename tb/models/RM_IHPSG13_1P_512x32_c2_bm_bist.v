@@ -44,6 +44,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
     // A read together with a write returns the written word, as the macro does.
     always @(posedge A_CLK) begin
+        if (clutha_tb_pkg::srams_disabled && A_MEN !== 1'b0)
+            $error("A_MEN is %b with scan_mode high; test mode holds every SRAM disabled", A_MEN);
         if (A_MEN && A_WEN) begin
             word = (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM);
             memory[A_ADDR] <= word;

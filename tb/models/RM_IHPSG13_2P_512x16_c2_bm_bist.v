@@ -92,6 +92,8 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     // Each port checks the other port's access on the same edge, whichever block runs second.
     // A read of an address that the other port writes on that edge returns X, and two writes leave X.
     always @(posedge A_CLK) begin
+        if (clutha_tb_pkg::srams_disabled && A_MEN !== 1'b0)
+            $error("A_MEN is %b with scan_mode high; test mode holds every SRAM disabled", A_MEN);
         a_time = $realtime;
         a_addr = A_ADDR;
         a_write = A_MEN && A_WEN;
@@ -115,6 +117,8 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     end
 
     always @(posedge B_CLK) begin
+        if (clutha_tb_pkg::srams_disabled && B_MEN !== 1'b0)
+            $error("B_MEN is %b with scan_mode high; test mode holds every SRAM disabled", B_MEN);
         b_time = $realtime;
         b_addr = B_ADDR;
         b_write = B_MEN && B_WEN;
