@@ -1,0 +1,98 @@
+# B STEPPING
+# The B stepping is a metal-only change on A's routed database. Its RTL and bench are patched copies
+# of A's, so make still rebuilds A from the files as they are. This file is included at the end of
+# the Makefile, whose variables it uses.
+ECO := build/eco
+B_RTL := $(ECO)/rtl_b
+B_BENCH := $(ECO)/tb_b
+B_RTL_FILES := $(patsubst rtl/%,$(B_RTL)/rtl/%,$(RTL_FILES))
+B_SYNTH := $(ECO)/synth
+B_NETLIST := $(B_SYNTH)/$(TOP).v
+B_LOGS := $(ECO)/logs
+
+.PHONY: b b-rtl b-synth b-equiv b-xor b-xor-catches b-timing b-signoff
+
+b: $(ECO)/b_final.gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
+
+$(B_LOGS):
+	mkdir -p $@
+
+# PATCHED COPIES
+$(B_RTL)/patched: $(RTL_FILES) eco/b_stepping.patch
+	rm -rf $(B_RTL)
+	mkdir -p $(B_RTL)
+	cp -r rtl $(B_RTL)/
+	patch -p1 --no-backup-if-mismatch -d $(B_RTL) < eco/b_stepping.patch
+	touch $@
+
+$(B_RTL_FILES): $(B_RTL)/patched
+
+$(B_BENCH)/tb/clutha_htc_tb.sv: tb/clutha_htc_tb.sv eco/b_bench.patch
+	rm -rf $(B_BENCH)
+	mkdir -p $(B_BENCH)/tb
+	cp tb/clutha_htc_tb.sv $(B_BENCH)/tb/
+	patch -p1 --no-backup-if-mismatch -d $(B_BENCH) < eco/b_bench.patch
+
+b-rtl: $(B_RTL)/patched $(B_BENCH)/tb/clutha_htc_tb.sv
+
+# SYNTHESIS
+# The netlist that sign-off compares B's layout with: the patched RTL through A's synthesis script.
+$(B_NETLIST): private SYNTH_NETLIST := $(B_NETLIST)
+$(B_NETLIST): private SYNTH_STAGES := $(B_SYNTH)/stages
+$(B_NETLIST): private SYNTH_FILES := $(B_RTL_FILES)
+$(B_NETLIST): $(B_RTL)/patched $(SDC) tools/synth.tcl tools/tools.mk $(SETTINGS) | $(B_LOGS)
+	mkdir -p $(B_SYNTH)
+	$(call synthesize,$(B_LOGS)/synth.log)
+
+b-synth: $(B_NETLIST)
+
+# ECO
+$(ECO)/b_final.odb: $(BUILD)/final.odb flow/eco_b.tcl eco/b_stepping_gates.tcl $(SETTINGS) $(SDC) | $(B_LOGS)
+	ECO_BUILD=$(ECO) $(call layout,flow/eco_b.tcl,$(B_LOGS)/eco_b.log); \
+	    status=$$?; grep -E '^eco: (change|[0-9]+ nets)' $(B_LOGS)/eco_b.log; exit $$status
+$(ECO)/b_final.def $(ECO)/b_final.v: $(ECO)/b_final.odb
+
+# A's GDS step runs on B's DEF in a folder of its own, where that DEF stands as final.def.
+$(ECO)/b_final.gds: $(ECO)/b_final.def flow/gds.py $(SETTINGS)
+	rm -rf $(ECO)/gds
+	mkdir -p $(ECO)/gds/logs
+	cp $< $(ECO)/gds/final.def
+	$(MAKE) --no-print-directory BUILD=$(ECO)/gds -o $(ECO)/gds/final.def $(ECO)/gds/final.gds
+	mv $(ECO)/gds/final.gds $@
+
+# EQUIVALENCE
+# B's layout netlist against the patched RTL, with scan held off and the scan outputs left out as in A.
+b-equiv: $(ECO)/equiv.pass
+$(ECO)/equiv.pass: private RTL_FILES := $(B_RTL_FILES)
+$(ECO)/equiv.pass: $(ECO)/b_final.v $(B_RTL)/patched $(SYNTH_NETLIST) | $(B_LOGS)
+	$(call prove_equivalence,$(ECO)/b_final.v,$(realpath $(ECO))/equiv,scan_out,$(B_LOGS))
+	touch $@
+
+# BASE LAYERS
+# Every layer below Metal1, contacts included, must be the same in A's and B's GDS.
+b-xor: $(ECO)/b_final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) eco/base_xor.py $(BUILD)/final.gds $(ECO)/b_final.gds $(call setting,tech_lef) \
+	    $(call setting,layer_map) > $(B_LOGS)/xor.log 2>&1; \
+	    status=$$?; cat $(B_LOGS)/xor.log; exit $$status
+
+# The XOR must fail on a B GDS with one standard cell moved by a site.
+b-xor-catches: $(ECO)/b_final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) eco/move_cell.py $(ECO)/b_final.gds $(ECO)/moved.gds > $(B_LOGS)/move_cell.log 2>&1
+	! $(PYTHON_EXE) eco/base_xor.py $(BUILD)/final.gds $(ECO)/moved.gds $(call setting,tech_lef) \
+	    $(call setting,layer_map) > $(B_LOGS)/xor_catch.log 2>&1
+	grep '^MISS' $(B_LOGS)/xor_catch.log
+
+# TIMING
+# The slack at the refit's accumulate enable on routed A and B, at the slow corner.
+b-timing: $(BUILD)/final.odb $(ECO)/b_final.odb | $(B_LOGS)
+	mkdir -p $(ECO)/timing
+	for stepping in a b; do \
+	    database=$(BUILD)/final.odb; [ $$stepping = b ] && database=$(ECO)/b_final.odb; \
+	    TIMING_DATABASE=$$database TIMING_WORK=$(ECO)/timing TIMING_LABEL=$$stepping \
+	        $(call layout,flow/eco_b_timing.tcl,$(B_LOGS)/timing_$$stepping.log) || exit 1; \
+	    grep -E "^$$stepping " $(B_LOGS)/timing_$$stepping.log; \
+	done
+
+# SIGN-OFF
+b-signoff: b
+	signoff run signoff/clutha_htc_b.toml --out $(ECO)/signoff_b
