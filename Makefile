@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 
 include tools/tools.mk
+include tools/sim.mk
 
 TOP := clutha_htc
 SYNTH_BUILD := build/synth
@@ -24,7 +25,7 @@ export SYNTH_FILES := $(RTL_FILES)
 export SYNTH_INCLUDES := $(RTL_INCLUDES)
 
 .PHONY: all synth floorplan scan pdn spares place stitch placed timing-place check-floorplan \
-    check-floorplan-catches check-flow equiv early ci-flow picture clean FORCE \
+    check-floorplan-catches check-flow equiv early ci ci-flow picture clean FORCE \
     cts groute droute final routed gds views timing-final check-clock check-final check-catches \
     power-sources signoff picture-final
 .DELETE_ON_ERROR:
@@ -160,7 +161,7 @@ check-flow: $(BUILD)/placed.odb
 # The placed netlist against the RTL, with scan_en and scan_mode held low and the scan outputs,
 # which the RTL ties low, left out of both.
 equiv: $(BUILD)/equiv.pass
-$(BUILD)/equiv.pass: $(BUILD)/placed.v $(SYNTH_NETLIST)
+$(BUILD)/equiv.pass: $(BUILD)/placed.odb $(SYNTH_NETLIST)
 	$(call prove_equivalence,$(BUILD)/placed.v,$(realpath $(BUILD))/equiv,scan_out,$(LOGS))
 	touch $@
 
@@ -204,11 +205,18 @@ signoff:
 	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb
 	$(MAKE) views
 	signoff run signoff/$(TOP).toml --out build/signoff_full; \
-	    status=$$?; $(MAKE) check-clock check-final check-catches || status=1; exit $$status
+	    status=$$?; $(MAKE) check-clock check-final check-catches || status=1; \
+	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
+	    $(MAKE) scan-shift-catches xcheck-catches || status=1; exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+
+# CONTINUOUS INTEGRATION
+# Sources, testbench, coverage and mutants, then the layout through placement with its checks.
+ci:
+	scripts/ci.sh
 
 ci-flow:
 	scripts/ci_flow.sh
@@ -227,3 +235,6 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_BUILD)
+
+# B STEPPING
+include eco/eco.mk

@@ -50,9 +50,9 @@ set_output_delay {*}$register_edge -max 16.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_edge -min 0.0 [get_ports {scan_out[7]}]
 
 # Scan data moves only in shift, where these ports are timed at 40 ns. Here scan_en keeps every SCD
-# unselected, so only the hold checks of scan_in and scan_out stay.
+# unselected, so only the hold checks of scan_in stay. scan_out needs no exception, since its gate
+# holds it low while scan_mode is.
 set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # RESETS
 # rst_n and presetn are asynchronous and, with scan_mode low, reach only the first stage of their
