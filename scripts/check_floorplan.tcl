@@ -211,7 +211,8 @@ foreach supply {VDD VSS} {
 }
 
 # SCAN CHAINS
-# A chain runs from scan_in[i] through SCD and Q of each flop, buffers allowed between them, to scan_out[i].
+# A chain runs from scan_in[i] through SCD and Q of each flop, buffers allowed between them, to scan_out[i]
+# through its scan_mode gate.
 set domain {}
 foreach clock {clk pclk} {
     foreach cell [all_registers -clock $clock -cells -edge_triggered] {
@@ -238,12 +239,32 @@ proc scan_loads {net} {
     return $found
 }
 
+# The last flop reaches its port through buffers and the AND gate that holds the port low unless
+# scan_mode is high.
+proc buffered_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+            lappend nets {*}[buffered_nets [[$inst getFirstOutput] getNet]]
+        }
+    }
+    return $nets
+}
+
 proc scan_outputs {net} {
     set found [lmap bterm [$net getBTerms] { $bterm getName }]
+    set mode_nets [buffered_nets [[[$net getBlock] findBTerm scan_mode] getNet]]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set follow [regexp {^sg13g2_(buf|inv)_} $master]
+        if {[regexp {^sg13g2_and2_} $master]} {
+            set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+            set follow [expr {[[$inst findITerm $other] getNet] in $mode_nets}]
+        }
+        if {$follow} {
             lappend found {*}[scan_outputs [[$inst getFirstOutput] getNet]]
         }
     }
