@@ -1,9 +1,26 @@
 #!/bin/sh
-set -eu
 cd "$(dirname "$0")/.."
 
-# Sources: lock, design description, testbench, coverage and mutants.
-signoff run signoff/clutha_htc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+passed=0
+failed=0
+step() {
+    echo "== $*"
+    if "$@"; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "== failed: $*"; fi
+}
 
-# Layout through global placement, its checks, equivalence and the early sign-off.
-scripts/ci_flow.sh
+# SOURCES
+# Lock, design description, testbench, coverage and mutants by the sign-off command.
+step signoff run signoff/clutha_htc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# LAYOUT THROUGH PLACEMENT
+# A step that depends on the placement fails with it.
+step make placed
+step make check-flow
+step make check-floorplan
+step make check-floorplan-catches
+step make timing-place
+step make equiv
+step make early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
