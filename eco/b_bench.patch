@@ -253,10 +253,10 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +      for (int tries = 0; tries < 20000; tries++) begin
 +        int x = random.range(0, 255);
 +        int y = random.range(0, 255);
-+        int shared = 0;
++        int common = 0;
 +        for (int k = 0; k < ANGLES; k++)
-+          shared += offset_of(k, x, y) == offset_of(k, 90, 170);
-+        if (shared == 1) begin
++          common += offset_of(k, x, y) == offset_of(k, 90, 170);
++        if (common == 1) begin
 +          add_point(hits, x, y, 100, votes % 16);
 +          break;
 +        end

@@ -64,5 +64,15 @@ for pair in base:
     else:
         print(f"ok layer {pair[0]}/{pair[1]}: {a_region.count()} shapes, no difference")
 
-print(f"xor: {len(base)} layers below Metal1 compared, {differ} differ; wiring layers {sorted(numbers)} left out")
+# B's wiring must differ from A's, or B's GDS was not made from B's database.
+rewired = 0
+for pair in sorted(pair for pair in pairs if pair[0] in numbers):
+    if not (region(a_layout, pair) ^ region(b_layout, pair)).is_empty():
+        rewired += 1
+if not rewired:
+    differ += 1
+    print("MISS the wiring layers are equal too, so the second GDS holds no change")
+
+print(f"xor: {len(base)} layers below Metal1 compared, {differ} differ; "
+      f"{rewired} of the wiring layers {sorted(numbers)} differ, as they may")
 sys.exit(1 if differ else 0)

@@ -10,7 +10,7 @@ B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 B_LOGS := $(ECO)/logs
 
-.PHONY: b b-rtl b-synth b-equiv b-xor b-xor-catches b-timing b-signoff
+.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff
 
 b: $(ECO)/b_final.gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
 
@@ -46,18 +46,28 @@ $(B_NETLIST): $(B_RTL)/patched $(SDC) tools/synth.tcl tools/tools.mk $(SETTINGS)
 
 b-synth: $(B_NETLIST)
 
+# FLAG ORDER
+# A set and a clear of the saturation flag on one edge leave it set. The top-level bench cannot tell
+# that edge, so the register file is simulated alone, with the clear moved an edge at a time.
+b-flag: $(B_RTL)/patched | $(B_LOGS)
+	$(call gate_sim,clutha_flag_tb,eco/clutha_flag_tb.sv,$(B_RTL)/rtl/clutha_regs.sv,$(B_LOGS)/flag.log,); \
+	    status=$$?; tail -2 $(B_LOGS)/flag.log; grep -q '^BENCH PASS' $(B_LOGS)/flag.log || status=1; exit $$status
+
 # ECO
-$(ECO)/b_final.odb: $(BUILD)/final.odb flow/eco_b.tcl eco/b_stepping_gates.tcl $(SETTINGS) $(SDC) | $(B_LOGS)
+$(ECO)/b_final.odb $(ECO)/b_final.def $(ECO)/b_final.v &: $(BUILD)/final.odb flow/eco_b.tcl eco/b_stepping_gates.tcl \
+    $(SETTINGS) $(SDC) | $(B_LOGS)
 	ECO_BUILD=$(ECO) $(call layout,flow/eco_b.tcl,$(B_LOGS)/eco_b.log); \
 	    status=$$?; grep -E '^eco: (change|[0-9]+ nets)' $(B_LOGS)/eco_b.log; exit $$status
-$(ECO)/b_final.def $(ECO)/b_final.v: $(ECO)/b_final.odb
 
-# A's GDS step runs on B's DEF in a folder of its own, where that DEF stands as final.def.
-$(ECO)/b_final.gds: $(ECO)/b_final.def flow/gds.py $(SETTINGS)
+# A's GDS step runs on B's database in a folder of its own, where it stands as final.odb and final.def.
+# Both are given as old, so that the step never reaches back into A's stages.
+$(ECO)/b_final.gds: $(ECO)/b_final.odb flow/gds.py $(SETTINGS)
 	rm -rf $(ECO)/gds
 	mkdir -p $(ECO)/gds/logs
-	cp $< $(ECO)/gds/final.def
-	$(MAKE) --no-print-directory BUILD=$(ECO)/gds -o $(ECO)/gds/final.def $(ECO)/gds/final.gds
+	cp $(ECO)/b_final.odb $(ECO)/gds/final.odb
+	cp $(ECO)/b_final.def $(ECO)/gds/final.def
+	$(MAKE) --no-print-directory BUILD=$(ECO)/gds -o $(ECO)/gds/final.odb -o $(ECO)/gds/final.def \
+	    $(ECO)/gds/final.gds
 	mv $(ECO)/gds/final.gds $@
 
 # EQUIVALENCE
@@ -75,12 +85,15 @@ b-xor: $(ECO)/b_final.gds $(BUILD)/final.gds
 	    $(call setting,layer_map) > $(B_LOGS)/xor.log 2>&1; \
 	    status=$$?; cat $(B_LOGS)/xor.log; exit $$status
 
-# The XOR must fail on a B GDS with one standard cell moved by a site.
+# The XOR must fail on a B GDS with one standard cell moved by a site, and on A's GDS given as B's.
 b-xor-catches: $(ECO)/b_final.gds $(BUILD)/final.gds
 	$(PYTHON_EXE) eco/move_cell.py $(ECO)/b_final.gds $(ECO)/moved.gds > $(B_LOGS)/move_cell.log 2>&1
 	! $(PYTHON_EXE) eco/base_xor.py $(BUILD)/final.gds $(ECO)/moved.gds $(call setting,tech_lef) \
 	    $(call setting,layer_map) > $(B_LOGS)/xor_catch.log 2>&1
-	grep '^MISS' $(B_LOGS)/xor_catch.log
+	grep '^MISS layer' $(B_LOGS)/xor_catch.log
+	! $(PYTHON_EXE) eco/base_xor.py $(BUILD)/final.gds $(BUILD)/final.gds $(call setting,tech_lef) \
+	    $(call setting,layer_map) > $(B_LOGS)/xor_same.log 2>&1
+	grep '^MISS the wiring' $(B_LOGS)/xor_same.log
 
 # TIMING
 # The slack at the refit's accumulate enable on routed A and B, at the slow corner.
