@@ -200,6 +200,8 @@ Port budgets
      - 16 ns of 40 ns
      - 23.75 ns
 
+Every input goes straight to a register at its pin and every output leaves a register, with two exceptions. ``clu_ready`` drives the output register's load enable directly, because a registered ready would repeat a beat or withdraw ``clu_valid`` before it is taken. ``hit_valid`` reaches the ``hit_ready`` register through one gate besides its own pin register, because ``hit_ready`` must fall in the cycle after every transfer.
+
 Port delays count from the mean clock arrival at the registers. Drivers are ``sg13g2_buf_4`` and loads 10 fF. In ``shift`` every port gets 16 ns at 40 ns clocks.
 
 Power
@@ -210,7 +212,7 @@ The block has VDD and VSS, with the SRAMs' VDDARRAY on VDD. Metal1 rails feed th
 Test
 ----
 
-Scan uses eight chains: seven in the ``clk`` domain and one (chain 7) for the ``pclk`` domain, stitched by placement after a first global placement. No chain mixes clocks or ends on a synchronizer's first stage. In ``shift`` both clocks run at 40 ns, ``scan_mode`` bypasses the reset synchronizers and holds the SRAM enables low, and ``scan_en`` opens the clock gates. ``scan_en`` gets a buffer tree.
+Scan uses eight chains: seven in the ``clk`` domain and one (chain 7) for the ``pclk`` domain, stitched by placement after a first global placement. No chain mixes clocks or ends on a synchronizer's first stage. In ``shift`` both clocks run at 40 ns, ``scan_mode`` bypasses the reset synchronizers and holds the SRAM enables low, and ``scan_en`` opens the clock gates. ``scan_en`` gets a buffer tree. Each chain leaves through an AND gate with ``scan_mode``, added at stitching, so ``scan_out`` stays low in functional mode as the RTL ties it. A crossing register's reset is the AND of two synchronized resets, each with its own ``scan_mode`` bypass, so ``scan_mode`` may change only while both resets are asserted.
 
 Spare cells
 -----------

@@ -1,0 +1,125 @@
+Runs
+====
+
+Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1, 2
+     - 
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `trial synthesis <01_trial_synthesis.rst>`_
+   * - 3
+     - 
+     - placement, early sign-off failed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `first placements <02_placement.rst>`_
+   * - 5
+     - 
+     - placement
+     - +0.135
+     - 0
+     - -0.409 (ideal)
+     - 0.0997
+     - 
+     - 569,246
+     - `first placements <02_placement.rst>`_
+   * - 6
+     - 
+     - placement, not timing-driven
+     - -1.114
+     - -130.42
+     - -0.534 (ideal)
+     - 0.0990
+     - 
+     - 
+     - `first placements <02_placement.rst>`_
+   * - 8
+     - 
+     - placement
+     - +0.186
+     - 0
+     - -0.378 (ideal)
+     - 0.0986
+     - 
+     - 555,965
+     - `first placements <02_placement.rst>`_
+   * - 9
+     - 
+     - clock tree trials, routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `clock tree <03_clock_tree.rst>`_
+   * - 10
+     - 8eb6abe
+     - routed, whole sign-off 1
+     - +1.003
+     - 0
+     - -0.988 (shift)
+     - 0
+     - 33
+     - 567,970
+     - `first sign-off runs <04_first_signoff.rst>`_
+   * - 12
+     - 69a4191
+     - routed, whole sign-off 2
+     - +0.981
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 569,290
+     - `first sign-off runs <04_first_signoff.rst>`_
+   * - 15
+     - 22735ce
+     - routed, whole sign-off 4
+     - +0.982
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 569,820
+     - `first sign-off runs <04_first_signoff.rst>`_
+   * - 16
+     - df9b4be
+     - routed, whole sign-off 5, SIGNOFF PASS
+     - +0.982
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 569,823
+     - `sign-off of A <06_signoff_pass.rst>`_
+
+The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command with ``--record``.
+
+RTL freeze
+----------
+
+The RTL has not changed since commit eb14549, and it was frozen after the five whole sign-off runs, which asked for no RTL change. Every routed run above used that RTL. The outline that the 52% starting utilization gives is a die of 2736.96 x 684.18 um (1,872,573 um2) around a core of 2720.64 x 676.62 um (1,840,839 um2). After the freeze an RTL change needs a reason from a report, a review or a failing test.
