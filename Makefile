@@ -207,7 +207,9 @@ signoff:
 	signoff run signoff/$(TOP).toml --out build/signoff_full; \
 	    status=$$?; $(MAKE) check-clock check-final check-catches || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
-	    $(MAKE) scan-shift-catches xcheck-catches || status=1; exit $$status
+	    $(MAKE) scan-shift-catches xcheck-catches || status=1; \
+	    $(MAKE) b b-equiv b-xor b-xor-catches b-flag b-timing || status=1; \
+	    $(MAKE) b-signoff || status=1; exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb

@@ -458,4 +458,4 @@ B stepping
 The B stepping changes two things:
 
 - Distance cut. Let cut be ``SPARE`` bits 7:0 as taken at the hand-over. A hit whose smallest distance d_min exceeds a nonzero cut adds nothing to any sum. A cut of zero keeps the A behaviour.
-- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. Other bits read 0.
+- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
