@@ -116,6 +116,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823
      - `sign-off of A <06_signoff_pass.rst>`_
+   * - 17
+     - fe5b692
+     - B ECO, whole sign-off, mutants short
+     - +0.983
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 569,823
+     - `B stepping <07_b_stepping.rst>`_
 
 The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command with ``--record``.
 

@@ -14,3 +14,18 @@ clutha_htc,setup_slack_ns,0.981551
 clutha_htc,synth_cells,26867
 clutha_htc,timed_endpoints,21548
 clutha_htc,wire_length_um,1.83723e+06
+clutha_htc_b,bench_frame_cycles,1551
+clutha_htc_b,bench_hit_cycles,2
+clutha_htc_b,cell_area_um2,569823
+clutha_htc_b,core_area_um2,1.84084e+06
+clutha_htc_b,die_area_um2,1.87257e+06
+clutha_htc_b,excepted_endpoints,524
+clutha_htc_b,exceptions,11
+clutha_htc_b,hold_slack_ns,0.08923
+clutha_htc_b,max_delays_ns,8
+clutha_htc_b,period_ns,8.316
+clutha_htc_b,power_mw,63.8195
+clutha_htc_b,setup_slack_ns,0.982884
+clutha_htc_b,synth_cells,26819
+clutha_htc_b,timed_endpoints,21556
+clutha_htc_b,wire_length_um,1.85517e+06
