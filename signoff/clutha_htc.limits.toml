@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# A ceiling at twice the estimate of about 32,000 placed cells, because synthesis settings
+# alone move the count by half. The placed count is reported against the estimate itself.
 cells = 64000
 
 [limits]
@@ -67,3 +69,9 @@ max = 1600
 [[goal]]
 figure = "bench_hit_cycles"
 max = 2
+
+# OUTLINE
+# The die that the 52% starting utilization gave at RTL freeze: 2736.96 x 684.18 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1872600
