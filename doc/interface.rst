@@ -401,6 +401,13 @@ Counters
 
 The read-only counters are updated together, once a frame, from a snapshot that the core sends when the frame's line list is handed to the refit. Every frame is handed over, one with no line too, so ``FRAMES`` reads 1 after the first frame. ``DROPPED`` counts the hits dropped up to the hand-over; a hit dropped after it belongs to the next snapshot. A read returns one whole snapshot's value of the register it reads; two reads can come from different snapshots, and ``FRAMES`` tells them apart. The snapshot reaches the registers within 300 ns of the hand-over. Hits dropped while no frame is handed over are counted into the next snapshot. After either reset the counters read 0 until the next snapshot arrives.
 
+The edge on which the counters change is defined at the ports:
+
+- After the transfer that closes a frame, ``hit_ready`` stays low until the frame's hand-over, and rises on the hand-over's ``clk`` edge, H. The core sends the snapshot on the next ``clk`` edge, S.
+- Let P1 be the first ``pclk`` rising edge after S, P2 the next, and so on. All five counters change together, on one ``pclk`` edge: P4 when the first synchronizer stage takes the toggle on P1, as it always does in a simulation without timing, and P5 when P1 falls inside that stage's setup and hold window.
+- A read returns the counter as it stands just after the ``pclk`` edge that ends the read's setup phase (the first edge that samples ``psel`` high with ``penable`` low).
+- So a read whose setup phase ends on P1, P2 or P3 returns the old snapshot, and one whose setup ends on P5 or later returns the new one; P4 gives the new one in simulation. The earliest edge at which a new snapshot may be read is P4. A simulation skips the rule where a ``pclk`` edge falls at the same instant as S.
+
 Reset
 -----
 
@@ -458,4 +465,4 @@ B stepping
 The B stepping changes two things:
 
 - Distance cut. Let cut be ``SPARE`` bits 7:0 as taken at the hand-over. A hit whose smallest distance d_min exceeds a nonzero cut adds nothing to any sum. A cut of zero keeps the A behaviour.
-- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
+- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets on the ``pclk`` edge after the one on which the counters change (P5 in simulation, as defined under Counters). A write of 1 to ``STATUS`` clears it on the edge after the one that ends the write's setup phase, so a write whose setup phase ends on the counters' edge meets a set on one edge, and the bit stays set. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.

@@ -177,6 +177,29 @@ Timing is met at the slow corner (1.08 V, 125 C) and hold also at the fast corne
 - Our targets, measured by our own scripts: register skew under 250 ps and insertion under 2.5 ns at the slow corner. A west entry needs about eight stages to reach the east wing, about 2.1 to 2.3 ns.
 - Clock gates (``sg13g2_slgcp_1`` in ``clutha_clock_gate``) gate each bank, the peak finder and the refit. Their test enable is ``scan_en``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Each gated unit's clock gives an edge only while the unit has work, and stops otherwise. The gates are meant to save power only: a register behind a gate that is clocked outside its unit's work takes values that no later output uses. A gate that stays open is therefore not expected to show at any port; this rests on reasoning about the RTL, not on a proof. The rules below are checked at each gate's output by a bench of its own, which may look inside the block, as the sign-off bench may not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - Runs on a ``clk`` edge when
+     - Must be stopped
+   * - each bank (eight gates)
+     - an operation for the bank (a vote, a scan read or a clear write) is on its transport's last stage or in any of its four stages up to the write-back, or its saturation output is set
+     - in a quiet period
+   * - peak finder
+     - from its scan or clear start to the edge after its done flag
+     - in a quiet period, and from the fourth edge after the hand-over until the next frame's closing transfer (its scan starts after that)
+   * - refit
+     - from the hand-over to the edge after its done flag
+     - in a quiet period, and from the transfer of the frame's last cluster beat until the next hand-over
+
+A quiet period starts 16 ``clk`` cycles after the later of the last hand-over and the transfer of the last cluster beat, while no frame is open and no frame waits for its scan, and lasts until the next hit transfer. During a frame each gate must also give edges: the banks and the peak finder during the scan, the refit after a hand-over of a frame with a line. With ``scan_en`` high every gate is open.
+
 Port budgets
 ~~~~~~~~~~~~
 
