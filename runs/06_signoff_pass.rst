@@ -1,7 +1,7 @@
 Whole sign-off, A stepping
 ==========================
 
-Run 5 of the sign-off command (03:01, 20 minutes with ``--record``) was made on the layout of commit df9b4be, rebuilt by ``make views``. The DEF is the same, line for line, as that of run 4: only the unmatched ``scan_out`` exception had left the functional constraints. The testbench was that of commit 7460633, with the answered mutants::
+Run 16, the fifth whole run of the sign-off command (03:01, 20 minutes with ``--record``), was made on the layout of commit df9b4be, rebuilt by ``make views``. The DEF is the same, line for line, as that of run 15: only the unmatched ``scan_out`` exception had left the functional constraints. The testbench was that of commit 7460633, with the answered mutants::
 
   PASS  slack        42 of 42 items passed
   PASS  mutants      2 of 2 items passed

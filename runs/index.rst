@@ -1,7 +1,7 @@
 Runs
 ====
 
-Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit.
+Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit. Every run, a layout or a whole sign-off run, has one number, and the records use only that number. Run 13's layout was not kept, so it names no commit. Runs 11 and 14 have no record.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - `clock tree <03_clock_tree.rst>`_
    * - 10
      - 8eb6abe
-     - routed, whole sign-off 1
+     - routed, whole sign-off
      - +1.003
      - 0
      - -0.988 (shift)
@@ -88,7 +88,7 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - `first sign-off runs <04_first_signoff.rst>`_
    * - 12
      - 69a4191
-     - routed, whole sign-off 2
+     - routed, whole sign-off
      - +0.981
      - 0
      - +0.070
@@ -96,9 +96,19 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,290
      - `first sign-off runs <04_first_signoff.rst>`_
+   * - 13
+     - 
+     - routed, whole sign-off, GDS older than the DEF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `first sign-off runs <04_first_signoff.rst>`_
    * - 15
      - 22735ce
-     - routed, whole sign-off 4
+     - routed, whole sign-off
      - +0.982
      - 0
      - +0.089
@@ -108,7 +118,7 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - `first sign-off runs <04_first_signoff.rst>`_
    * - 16
      - df9b4be
-     - routed, whole sign-off 5, SIGNOFF PASS
+     - routed, whole sign-off, SIGNOFF PASS
      - +0.982
      - 0
      - +0.089
@@ -118,7 +128,7 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - `sign-off of A <06_signoff_pass.rst>`_
    * - 17
      - fe5b692
-     - B ECO, whole sign-off, mutants short
+     - B ECO, whole sign-off of B, mutants short
      - +0.983
      - 0
      - +0.089
