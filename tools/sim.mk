@@ -59,3 +59,39 @@ xcheck-catches:
 	@! ( $(call xcheck,$(SIM_BUILD)/xcheck_short,+reset_ns=20) )
 	@grep -q '^MISS .* apb_pready' $(SIM_BUILD)/xcheck_short/xcheck.log
 	@echo "xcheck-catches PASS: a 20 ns reset leaves apb_pready unknown"
+
+# CLOCK GATING
+# The gate bench runs on A's RTL and on B's patched copy. The ECO include, read after this file,
+# sets the copy's path, so the prerequisites below are expanded a second time.
+GATING_BUILD := build/gating
+GATING_BENCH := tb/gating/clutha_gating_tb.sv
+GATING_OPEN := bank7:bank7 bank6_busy:bank6 peak:peak
+
+.PHONY: gating gating-catches
+.SECONDEXPANSION:
+
+gating: $$(B_RTL)/patched
+	@mkdir -p $(GATING_BUILD); status=0; \
+	for stepping in a b; do \
+	    files="$(RTL_FILES)"; [ $$stepping = b ] && files="$(B_RTL_FILES)"; \
+	    log=$(GATING_BUILD)/$$stepping.log; \
+	    $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,); \
+	    grep -E '^(MISS|GATING|edges checked|frames handed)' $$log; \
+	    if grep -q '^GATING PASS' $$log; then echo "gating PASS: $$stepping"; \
+	    else echo "gating FAIL: $$stepping"; status=1; fi; \
+	done; exit $$status
+
+# Each gate held open must fail on both steppings with a MISS that names it.
+gating-catches: $$(B_RTL)/patched
+	@mkdir -p $(GATING_BUILD); status=0; \
+	for stepping in a b; do \
+	    files="$(RTL_FILES)"; [ $$stepping = b ] && files="$(B_RTL_FILES)"; \
+	    for pair in $(GATING_OPEN); do \
+	        open=$${pair%%:*}; gate=$${pair##*:}; log=$(GATING_BUILD)/$${stepping}_$$open.log; \
+	        $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,+open=$$open); \
+	        if grep -q '^GATING FAIL' $$log && ! grep -q '^GATING PASS' $$log && grep -q "^MISS $$gate " $$log; then \
+	            echo "gating-catches PASS: $$stepping +open=$$open"; \
+	        else echo "gating-catches FAIL: $$stepping +open=$$open"; status=1; fi; \
+	        grep "^$$gate: .* misses" $$log; \
+	    done; \
+	done; exit $$status
