@@ -112,6 +112,13 @@ module clutha_htc_tb;
   real either_until = 0.0;
   frame_expect counters_frame = null;
 
+  // SNAPSHOT SENT ON S
+  event snapshot_sent;
+  frame_expect sent_frame = null;
+  frame_expect sent_previous = null;
+  snapshot_t sent_before = '0;
+  bit sent_settled = 1'b0;
+
   // RESET HISTORY
   real core_fall_ns = 0.0;
   real core_rise_ns = -1.0e9;
@@ -470,6 +477,10 @@ module clutha_htc_tb;
       if (!handed)
         hand_over();
       hit_phase = READY;
+
+      // hit_ready rose on the last edge (H), so this one is S
+      sent_frame = scan_frame;
+      -> snapshot_sent;
     end else if (seen_hit_ready !== 1'b0) begin
       miss("hit_ready is unknown during a scan");
     end else if (cycle == upper + 1) begin
@@ -518,8 +529,12 @@ module clutha_htc_tb;
     frames_handed = (frames_handed + 1) % 65536;
     frame.snapshot = rules.snapshot(frames_handed, frame.hits.size(), frame.results[0]);
 
+    sent_previous = counters_frame;
+    sent_settled = presetn && rst_n && now >= either_until;
+
     // A snapshot sent while presetn holds the crossing may be lost, so the registers keep their old value until the next one.
     counters_before = counters_now;
+    sent_before = counters_before;
     counters_now = frame.snapshot;
     counters_frame = frame;
     either_until = (!presetn || apb_rise_ns > now - 200.0) ? FOREVER_NS : now + CROSSING_NS + 2 * PCLK_NS;
@@ -607,6 +622,8 @@ module clutha_htc_tb;
   longint pclk_cycle = 0;
   bit counter_checks = 1'b1;
   int counters_read = 0;
+  real pclk_edge_ns = -1.0e9;
+  real apb_setup_ns = 0.0;
 
   always @(negedge pclk) begin
     seen_pready = apb_pready;
@@ -618,6 +635,7 @@ module clutha_htc_tb;
     bit completing;
     bit in_window;
     pclk_cycle++;
+    pclk_edge_ns = $realtime;
     if (!presetn) begin
       if (!apb_in_reset) begin
         apb_in_reset = 1'b1;
@@ -676,15 +694,19 @@ module clutha_htc_tb;
     return address[0] || address > ADDR_SATVOTES;
   endfunction
 
-  // one APB transfer; the caller holds apb_lock
-  task automatic apb_transfer(bit write, bit [7:0] address, bit [15:0] wdata, output bit [15:0] rdata, output bit failed);
+  // One APB transfer; the caller holds apb_lock. A chained transfer drives its setup at once, either
+  // straight after a kept transfer (back to back) or at a time that the caller chose.
+  task automatic apb_transfer(bit write, bit [7:0] address, bit [15:0] wdata, output bit [15:0] rdata, output bit failed,
+                              input bit chained = 1'b0, input bit keep_selected = 1'b0);
     int waits = 0;
     real started;
     bit reset_met;
     bit [15:0] wanted;
 
-    @(posedge pclk);
-    #(APB_DRIVE_NS);
+    if (!chained) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+    end
     started = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
@@ -692,6 +714,7 @@ module clutha_htc_tb;
     apb_paddr = address;
     apb_pwdata = write ? wdata : 16'h0;
     @(posedge pclk);
+    apb_setup_ns = $realtime;
     #(APB_DRIVE_NS);
     apb_penable = 1'b1;
     forever begin
@@ -749,6 +772,8 @@ module clutha_htc_tb;
       endcase
     end
     #(APB_DRIVE_NS);
+    if (keep_selected)
+      return;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -835,6 +860,216 @@ module clutha_htc_tb;
     snapshot_t counters;
     read_counters(counters);
   endtask
+
+  // EDGE OF THE COUNTER CHANGE
+  // After a hand-over the counters are read back to back, the first read with its setup phase ending on
+  // P1, P2 or P3, the pclk edges after S. Those reads must return the old snapshot, and the reads from
+  // P4 on the new one. A register is judged only where its old and new values differ.
+  localparam int COUNTERS = 5;
+  localparam int EDGE_NEW = 4;
+  localparam int EDGE_READS = 6;
+  localparam real SAME_INSTANT_NS = 0.0005;
+
+  bit edge_checks = 1'b0;
+  bit [COUNTERS-1:0] edge_required = '0;  // registers that the run must judge on each of P1 to P3
+  int edge_judged = 0;
+  int edge_on_s = 0;
+  int edge_busy = 0;
+  int edge_unsettled = 0;
+  int edge_alike = 0;
+  int edge_turn = 0;
+  int edge_old_reads [COUNTERS][3] = '{default: '{default: 0}};
+  int edge_new_reads [COUNTERS] = '{default: 0};
+  string counter_names [COUNTERS] = '{"FRAMES", "HITS", "DROPPED", "CLUSTERS", "SATVOTES"};
+
+  // the values that one counter can hold for a snapshot, several where the controls leave the result open
+  function automatic void snapshot_values(frame_expect frame, snapshot_t counters, int index, ref int values[$]);
+    values.delete();
+    if (frame != null && index >= 3) begin
+      foreach (frame.results[n])
+        if (index == 3)
+          values.push_back(frame.results[n].lines);
+        else
+          values.push_back((frame.results[n].satvotes > BIN_MAX) ? BIN_MAX : frame.results[n].satvotes);
+      return;
+    end
+    case (index)
+      0: values.push_back(counters.frames);
+      1: values.push_back(counters.hits);
+      2: values.push_back(counters.dropped);
+      3: values.push_back(counters.clusters);
+      default: values.push_back(counters.satvotes);
+    endcase
+  endfunction
+
+  function automatic bit value_in(int value, int values[$]);
+    foreach (values[n])
+      if (values[n] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string values_text(int values[$]);
+    string text = "";
+    foreach (values[n])
+      text = {text, (n == 0) ? "" : " or ", $sformatf("%0d", values[n])};
+    return text;
+  endfunction
+
+  function automatic bit values_apart(int first[$], int second[$]);
+    foreach (first[n])
+      if (value_in(first[n], second))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // the pclk edge after S, counted from P1, that samples a setup driven now
+  function automatic int next_edge(real first_edge_ns);
+    if ($realtime < first_edge_ns)
+      return 1;
+    return 2 + int'($floor(($realtime - first_edge_ns) / PCLK_NS));
+  endfunction
+
+  function automatic int edge_of(real edge_ns, real first_edge_ns);
+    return 1 + int'((edge_ns - first_edge_ns) / PCLK_NS);
+  endfunction
+
+  // Called at S. Returns P1's time, or a negative time where a pclk edge falls at the instant of S.
+  function automatic real first_edge_after_sent();
+    real now = $realtime;
+    real last = pclk_edge_ns;
+    if (now - last < SAME_INSTANT_NS || (last + PCLK_NS) - now < SAME_INSTANT_NS)
+      return -1.0;
+    return last + PCLK_NS;
+  endfunction
+
+  // waits until a setup driven now ends on edge P(wanted)
+  task automatic drive_for_edge(real first_edge_ns, int wanted);
+    while (next_edge(first_edge_ns) < wanted) begin
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+    end
+  endtask
+
+  // the register least judged on a phase, among those that tell the snapshots apart
+  function automatic int least_judged(bit [COUNTERS-1:0] apart, int phase);
+    int chosen = -1;
+    for (int step = 0; step < COUNTERS; step++) begin
+      int index = (step + edge_turn) % COUNTERS;
+      if (apart[index] && (chosen < 0 || edge_old_reads[index][phase - 1] < edge_old_reads[chosen][phase - 1]))
+        chosen = index;
+    end
+    return chosen;
+  endfunction
+
+  task automatic snapshot_edge();
+    frame_expect frame = sent_frame;
+    real sent_ns = $realtime;
+    real first_edge_ns = first_edge_after_sent();
+    int old_values [COUNTERS][$];
+    int new_values [COUNTERS][$];
+    bit [COUNTERS-1:0] apart = '0;
+    int phase = 1;
+    int first = -1;
+    int order [EDGE_READS];
+    bit [15:0] values [EDGE_READS];
+    int edges [EDGE_READS];
+
+    if (first_edge_ns < 0.0) begin
+      edge_on_s++;
+      return;
+    end
+    if (!sent_settled || reset_since(sent_ns)) begin
+      edge_unsettled++;
+      return;
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      snapshot_values(sent_previous, sent_before, index, old_values[index]);
+      snapshot_values(frame, frame.snapshot, index, new_values[index]);
+      apart[index] = values_apart(old_values[index], new_values[index]);
+    end
+    if (apart == '0) begin
+      edge_alike++;
+      return;
+    end
+
+    // phase and register least judged so far
+    for (int step = 0; step < 3; step++) begin
+      int candidate_phase = 1 + (step + edge_turn) % 3;
+      int candidate = least_judged(apart, candidate_phase);
+      if (first < 0 || edge_old_reads[candidate][candidate_phase - 1] < edge_old_reads[first][phase - 1]) begin
+        first = candidate;
+        phase = candidate_phase;
+      end
+    end
+    edge_turn++;
+
+    // A transfer already on the bus may push the first read to a later phase, or past P3.
+    if (!apb_lock.try_get(1)) begin
+      apb_lock.get(1);
+      if (next_edge(first_edge_ns) > 3 || reset_since(sent_ns)) begin
+        apb_lock.put(1);
+        edge_busy++;
+        return;
+      end
+      if (next_edge(first_edge_ns) > phase) begin
+        phase = next_edge(first_edge_ns);
+        first = least_judged(apart, phase);
+      end
+    end
+
+    // the first register twice, across the edge, then the others
+    order[0] = first;
+    for (int n = 1; n < EDGE_READS; n++)
+      order[n] = (first + n - 1) % COUNTERS;
+    drive_for_edge(first_edge_ns, phase);
+    for (int n = 0; n < EDGE_READS; n++) begin
+      bit failed;
+      apb_transfer(1'b0, 8'(ADDR_FRAMES + 2 * order[n]), 16'h0, values[n], failed, 1'b1, n < EDGE_READS - 1);
+      edges[n] = edge_of(apb_setup_ns, first_edge_ns);
+    end
+    apb_lock.put(1);
+    if (reset_since(sent_ns)) begin
+      edge_unsettled++;
+      return;
+    end
+
+    edge_judged++;
+    if (trace)
+      $display("snapshot edge after frame %0d: registers apart %b, reads %p on edges %p, values %p", frame.number, apart, order, edges, values);
+    foreach (order[n]) begin
+      int index = order[n];
+      if (!apart[index])
+        continue;
+      if (edges[n] < EDGE_NEW) begin
+        edge_old_reads[index][edges[n] - 1]++;
+        if (!value_in(values[n], old_values[index]))
+          miss($sformatf("%s read with its setup phase ending on P%0d after frame %0d was handed over gives %0d; the old snapshot holds %s, the new one %s",
+                         counter_names[index], edges[n], frame.number, values[n], values_text(old_values[index]), values_text(new_values[index])));
+      end else begin
+        edge_new_reads[index]++;
+        if (!value_in(values[n], new_values[index]))
+          miss($sformatf("%s read with its setup phase ending on P%0d after frame %0d was handed over gives %0d; the new snapshot holds %s, the old one %s",
+                         counter_names[index], edges[n], frame.number, values[n], values_text(new_values[index]), values_text(old_values[index])));
+      end
+    end
+  endtask
+
+  function automatic void edge_summary();
+    string counts = "";
+    int new_reads = 0;
+    foreach (counter_names[index]) begin
+      counts = {counts, $sformatf(" %s %0d %0d %0d,", counter_names[index],
+                                  edge_old_reads[index][0], edge_old_reads[index][1], edge_old_reads[index][2])};
+      new_reads += edge_new_reads[index];
+    end
+    $display("snapshot edge: %0d hand-overs judged; skipped %0d for a pclk edge at S, %0d for a busy bus, %0d unsettled, %0d alike; %0d reads on P4 or later; old reads on P1 P2 P3:%s",
+             edge_judged, edge_on_s, edge_busy, edge_unsettled, edge_alike, new_reads, counts.substr(0, counts.len() - 2));
+    foreach (counter_names[index])
+      for (int phase = 1; phase <= 3; phase++)
+        if (edge_required[index] && edge_old_reads[index][phase - 1] == 0)
+          miss($sformatf("the run judged no %s read on P%0d after a hand-over", counter_names[index], phase));
+  endfunction
 
   // TEST HELPERS
   task automatic wait_cycles(int count);
@@ -968,6 +1203,8 @@ module clutha_htc_tb;
     end
     $display("%0d frames closed, %0d clusters and %0d counter snapshots checked, %0d core and %0d APB resets",
              frames_closed, records_seen, counters_read, core_resets, apb_resets);
+    if (edge_checks)
+      edge_summary();
     if (misses == 0)
       $display("BENCH PASS");
     else
@@ -1002,6 +1239,9 @@ module clutha_htc_tb;
     bit reading = 1'b1;
     start_up(250.0 + random.range(0, 40), 230.0 + random.range(0, 40));
     source_changes = 1'b1;
+    edge_checks = 1'b1;
+    edge_required[0] = 1'b1;
+    edge_required[3] = 1'b1;
     set_controls(16'(random.range(16'h0200, 16'h1800)), 16'(random.range(0, 200)), 16'(random.next()));
     wait_ready();
 
@@ -1440,6 +1680,8 @@ module clutha_htc_tb;
   // frame errors, checked by the clusters and by HITS and DROPPED
   task automatic test_frames();
     hit_t hits [$];
+    edge_checks = 1'b1;
+    edge_required = '1;
     start_up(250.0 + random.range(0, 40), 230.0 + random.range(0, 40));
     set_controls(16'h0300, 16'h0000, 16'h0000);
     wait_ready();
@@ -1488,6 +1730,32 @@ module clutha_htc_tb;
       send_hit(make_hit(random.range(0, 255), random.range(0, 255), 1000), 1'b0, 1'b0);
     track_frame(hits, 30, 2, 200, 1200, 200);
     send_frame(hits);
+    wait_quiet();
+
+    // Quiet and loud frames in turn change every counter at each hand-over, so that the edge of the
+    // change is judged for every register on P1, P2 and P3.
+    for (int f = 0; f < 16; f++) begin
+      bit loud = f % 2 == 1;
+      bit found = 1'b0;
+      for (int tries = 0; tries < 200 && !found; tries++) begin
+        frame_result check;
+        if (loud) begin
+          track_frame(hits, 100, 3, 200, 900, 100);
+          add_point(hits, random.range(30, 220), random.range(30, 220), 4095, 17);
+          shuffle_hits(random, hits);
+        end else begin
+          track_frame(hits, 40, 1, 80, 120, 20);
+        end
+        check = model.run(hits, 0, 16'h0300, 0, 0);
+        found = loud ? check.lines == NUM_PEAKS && check.satvotes > 0 : check.lines <= 2 && check.satvotes == 0;
+      end
+      if (!found)
+        miss($sformatf("no %s test frame for the counter edge", loud ? "loud" : "quiet"));
+      if (loud)
+        repeat (2)
+          send_hit(make_hit(random.range(0, 255), random.range(0, 255), 500), 1'b0, 1'b0);
+      send_frame(hits);
+    end
   endtask
 
   // two points that share bins (angle, offset) and (angle + 1, offset) and no other bin
@@ -1522,6 +1790,8 @@ module clutha_htc_tb;
   task automatic test_peaks();
     hit_t hits [$];
     frame_result check;
+    edge_checks = 1'b1;
+    edge_required[1:0] = 2'b11;
     start_up(250.0 + random.range(0, 40), 230.0 + random.range(0, 40));
     wait_ready();
 
@@ -1816,6 +2086,14 @@ module clutha_htc_tb;
       begin
         #(pclk_phase_ns);
         forever #(PCLK_NS / 2.0) pclk = ~pclk;
+      end
+    join_none
+
+    fork
+      forever begin
+        @(snapshot_sent);
+        if (edge_checks)
+          snapshot_edge();
       end
     join_none
 
