@@ -10,9 +10,9 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
  
    // REGISTER MAP
    localparam bit [7:0] ADDR_PEAK_THR = 8'h00;
-@@ -112,6 +112,15 @@
-   real either_until = 0.0;
-   frame_expect counters_frame = null;
+@@ -119,6 +119,15 @@
+   snapshot_t sent_before = '0;
+   bit sent_settled = 1'b0;
  
 +  // SATURATION FLAG AS APB SEES IT
 +  // From flag_sure_ns on, STATUS bit 0 reads flag_value, and before it either value. An unsure flag
@@ -26,7 +26,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
    // RESET HISTORY
    real core_fall_ns = 0.0;
    real core_rise_ns = -1.0e9;
-@@ -139,6 +148,9 @@
+@@ -146,6 +155,9 @@
      track_peak_thr.add(now, now + 100.0, PEAK_THR_RESET);
      track_hit_thr.add(now, now + 100.0, HIT_THR_RESET);
      track_spare.add(now, now + 100.0, SPARE_RESET);
@@ -36,7 +36,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
    endfunction
  
    function automatic void note_core_rise();
-@@ -168,6 +180,9 @@
+@@ -175,6 +187,9 @@
      shadow_peak_thr = PEAK_THR_RESET;
      shadow_hit_thr = HIT_THR_RESET;
      shadow_spare = SPARE_RESET;
@@ -46,7 +46,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
      track_peak_thr.add(now, now + 100.0, PEAK_THR_RESET);
      track_hit_thr.add(now, now + 100.0, HIT_THR_RESET);
      track_spare.add(now, now + 100.0, SPARE_RESET);
-@@ -525,6 +540,39 @@
+@@ -540,6 +555,47 @@
      either_until = (!presetn || apb_rise_ns > now - 200.0) ? FOREVER_NS : now + CROSSING_NS + 2 * PCLK_NS;
      expected.push_back(frame);
      snapshot_jobs.push_back(frame);
@@ -83,10 +83,18 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +    flag_value = 1'b0;
 +    flag_sure = 1'b1;
 +    flag_sure_ns = $realtime;
++  endfunction
++
++  // a set and a clear whose edges the test placed have both acted
++  function automatic void note_flag_known(bit value, real set_ns);
++    flag_value = value;
++    flag_sure = 1'b1;
++    flag_sure_ns = $realtime;
++    flag_set_by_ns = set_ns;
    endfunction
  
    // CLUSTER STREAM
-@@ -724,12 +772,17 @@
+@@ -747,12 +803,17 @@
          ADDR_PEAK_THR: wanted = shadow_peak_thr;
          ADDR_HIT_THR:  wanted = shadow_hit_thr;
          ADDR_SPARE:    wanted = shadow_spare;
@@ -104,7 +112,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
      end else if (!address_fails(address) && address <= ADDR_SPARE && presetn) begin
        real now = $realtime;
        real settles = rst_n ? now + CROSSING_NS : FOREVER_NS;
-@@ -1763,6 +1816,266 @@
+@@ -2067,6 +2128,310 @@
      send_frame(hits);
    endtask
  
@@ -265,6 +273,45 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +    return check.satvotes == votes;
 +  endfunction
 +
++  // A write of 1 to STATUS with its setup phase ending on P(write_edge) after a saturating snapshot's S
++  // clears on the next edge, and the set lands on P5, the edge after the counters change. The write is
++  // followed back to back by a read, then by a clear that no set meets and a second read.
++  task automatic flag_order(hit_t loud[$], int write_edge, bit wanted);
++    bit [15:0] value;
++    bit failed;
++    for (int tries = 0; tries < 4; tries++) begin
++      real first_edge_ns;
++      apb_write(ADDR_STATUS, 16'h0001);
++      expect_status(16'h0000, "before a clear placed against the set");
++      send_frame(loud);
++      @(snapshot_sent);
++      first_edge_ns = first_edge_after_sent();
++      if (first_edge_ns < 0.0) begin
++        edge_on_s++;
++        wait_quiet();
++        continue;
++      end
++      apb_lock.get(1);
++      drive_for_edge(first_edge_ns, write_edge);
++      apb_transfer(1'b1, ADDR_STATUS, 16'h0001, value, failed, 1'b1, 1'b1);
++      if (edge_of(apb_setup_ns, first_edge_ns) != write_edge)
++        miss($sformatf("the clear meant for P%0d ended its setup phase on P%0d", write_edge, edge_of(apb_setup_ns, first_edge_ns)));
++      apb_transfer(1'b0, ADDR_STATUS, 16'h0, value, failed, 1'b1, 1'b1);
++      if (value !== {15'h0000, wanted})
++        miss($sformatf("STATUS reads %h after a clear with its setup phase ending on P%0d, against the set on P5; expected %h",
++                       value, write_edge, {15'h0000, wanted}));
++      note_flag_known(wanted, first_edge_ns + 4 * PCLK_NS);
++      apb_transfer(1'b1, ADDR_STATUS, 16'h0001, value, failed, 1'b1, 1'b1);
++      apb_transfer(1'b0, ADDR_STATUS, 16'h0, value, failed, 1'b1, 1'b0);
++      apb_lock.put(1);
++      if (value !== 16'h0000)
++        miss($sformatf("STATUS reads %h after a clear that no set meets", value));
++      wait_quiet();
++      return;
++    end
++    miss("every saturating frame for the flag order had a pclk edge at S");
++  endtask
++
 +  // a frame that saturates and one that does not, then sets, clears, clears near a set, and resets
 +  task automatic test_flag();
 +    hit_t quiet [$];
@@ -350,6 +397,11 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +      wait_quiet();
 +    end
 +
++    // a clear on the edge before the set, on the set's own edge, where the set wins, and after it
++    flag_order(loud, 3, 1'b1);
++    flag_order(loud, 4, 1'b1);
++    flag_order(loud, 5, 1'b0);
++
 +    // presetn alone clears the flag; rst_n alone keeps it
 +    send_frame(loud);
 +    wait_quiet();
@@ -371,7 +423,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
    // MAIN
    initial begin
      real watchdog_ns;
-@@ -1801,10 +2114,18 @@
+@@ -2113,10 +2478,18 @@
        "reset_core": test_reset_core();
        "reset_apb":  test_reset_apb();
        "reset_min":  test_reset_min();
