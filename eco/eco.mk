@@ -10,7 +10,7 @@ B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 B_LOGS := $(ECO)/logs
 
-.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff
+.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-views
 
 b: $(ECO)/b_final.gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
 
@@ -69,6 +69,24 @@ $(ECO)/b_final.gds: $(ECO)/b_final.odb flow/gds.py $(SETTINGS)
 	$(MAKE) --no-print-directory BUILD=$(ECO)/gds -o $(ECO)/gds/final.odb -o $(ECO)/gds/final.def \
 	    $(ECO)/gds/final.gds
 	mv $(ECO)/gds/final.gds $@
+
+# HAND-OFF VIEWS
+# A's view rules run on B's routed database in a folder of its own, where it stands as final.odb with
+# its DEF, netlist and GDS. All four are given as old and the folder is made afresh each time, so the
+# step never reaches back into A's stages and never keeps a view of an earlier B.
+B_VIEWS := $(ECO)/views
+B_STAGE := $(ECO)/stage
+b_view_files := $(patsubst $(VIEWS)/%,$(B_VIEWS)/%,$(view_files))
+
+$(b_view_files) &: $(ECO)/b_final.odb $(ECO)/b_final.gds flow/extract.tcl flow/timing_model.tcl flow/write_sdc.tcl \
+    $(SETTINGS) $(SDC)
+	rm -rf $(B_STAGE) $(B_VIEWS)
+	mkdir -p $(B_STAGE)/logs
+	for file in odb def v gds; do cp $(ECO)/b_final.$$file $(B_STAGE)/final.$$file || exit 1; done
+	$(MAKE) --no-print-directory BUILD=$(B_STAGE) $(foreach file,odb def v gds,-o $(B_STAGE)/final.$(file)) views
+	mv $(B_STAGE)/views $(B_VIEWS)
+
+b-views: $(b_view_files)
 
 # EQUIVALENCE
 # B's layout netlist against the patched RTL, with scan held off and the scan outputs left out as in A.
