@@ -10,7 +10,7 @@ B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 B_LOGS := $(ECO)/logs
 
-.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-views
+.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-views b-lef b-lef-catches
 
 b: $(ECO)/b_final.gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
 
@@ -87,6 +87,21 @@ $(b_view_files) &: $(ECO)/b_final.odb $(ECO)/b_final.gds flow/extract.tcl flow/t
 	mv $(B_STAGE)/views $(B_VIEWS)
 
 b-views: $(b_view_files)
+
+# ABSTRACT
+# B's LEF must equal A's in every pin, shape and obstruction. Only comments are left out.
+b-lef: $(VIEWS)/$(TOP).lef $(B_VIEWS)/$(TOP).lef | $(B_LOGS)
+	$(PYTHON_EXE) eco/lef_compare.py $(VIEWS)/$(TOP).lef $(B_VIEWS)/$(TOP).lef > $(B_LOGS)/lef.log 2>&1; \
+	    status=$$?; cat $(B_LOGS)/lef.log; exit $$status
+
+# The comparison must fail on a copy of B's LEF with hit_valid one site east.
+b-lef-catches: $(VIEWS)/$(TOP).lef $(B_VIEWS)/$(TOP).lef | $(B_LOGS)
+	awk -v pin=hit_valid '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	    inside && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } \
+	    $$1 == "END" && $$2 == pin { inside = 0 } { print } END { exit !moved }' \
+	    $(B_VIEWS)/$(TOP).lef > $(ECO)/moved_pin.lef
+	! $(PYTHON_EXE) eco/lef_compare.py $(VIEWS)/$(TOP).lef $(ECO)/moved_pin.lef > $(B_LOGS)/lef_catch.log 2>&1
+	grep '^MISS only in B  PIN hit_valid: RECT' $(B_LOGS)/lef_catch.log
 
 # EQUIVALENCE
 # B's layout netlist against the patched RTL, with scan held off and the scan outputs left out as in A.
