@@ -10,7 +10,8 @@ B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 B_LOGS := $(ECO)/logs
 
-.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-views b-lef b-lef-catches
+.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-views b-lef b-lef-catches \
+    b-masks
 
 b: $(ECO)/b_final.gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
 
@@ -127,6 +128,15 @@ b-xor-catches: $(ECO)/b_final.gds $(BUILD)/final.gds
 	! $(PYTHON_EXE) eco/base_xor.py $(BUILD)/final.gds $(BUILD)/final.gds $(call setting,tech_lef) \
 	    $(call setting,layer_map) > $(B_LOGS)/xor_same.log 2>&1
 	grep '^MISS the wiring' $(B_LOGS)/xor_same.log
+
+# MASKS
+# Every drawn layer of A and B with the area of their difference, and the layers that B changes. The
+# rule on the layers below Metal1 stays with b-xor.
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+b-masks: $(ECO)/b_final.gds $(BUILD)/final.gds | $(B_LOGS)
+	$(PYTHON_EXE) eco/layer_xor.py $(BUILD)/final.gds $(ECO)/b_final.gds $(call setting,tech_lef) \
+	    $(call setting,layer_map) $(LAYER_PROPERTIES) > $(B_LOGS)/masks.log 2>&1; \
+	    status=$$?; cat $(B_LOGS)/masks.log; exit $$status
 
 # TIMING
 # The slack at the refit's accumulate enable on routed A and B, at the slow corner.
