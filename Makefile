@@ -199,6 +199,41 @@ power-sources: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def $(call layout,scripts/power_sources.tcl,$(LOGS)/power_sources.log)
 	sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log
 
+# VIEWS AGAINST THE LAYOUT
+# The slow-corner Liberty view read back at a few ports of each interface, against the routed layout
+# timed in the mode that uses them. Its arcs must come within 5 ps of the routed times.
+VIEWS_CHECK := build/views_check
+VIEW_TOLERANCE := 0.005
+.PHONY: views-check views-check-catches
+
+$(VIEWS_CHECK):
+	mkdir -p $@
+
+$(VIEWS_CHECK)/routed_%.txt: $(BUILD)/final.odb $(VIEWS)/$(TOP)_slow_1p08V_125C.lib scripts/port_timing.tcl $(SDC) | $(VIEWS_CHECK)
+	PORT_MODE=$* PORT_TABLE=$@ $(call layout,scripts/port_timing.tcl,$(VIEWS_CHECK)/port_timing_$*.log)
+
+routed_tables := $(VIEWS_CHECK)/routed_func.txt $(VIEWS_CHECK)/routed_shift.txt
+views-check: $(routed_tables) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc
+	$(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	    $(routed_tables) > $(VIEWS_CHECK)/views_check.log 2>&1; \
+	    status=$$?; cat $(VIEWS_CHECK)/views_check.log; exit $$status
+
+# The comparison must fail on a view without hit_valid's setup arc, on the typical view given as the
+# slow one, and on a view cut short.
+views-check-catches: $(routed_tables) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc
+	awk '/pin\("hit_valid"\)/ { inside = 1 } inside && /setup_rising/ { sub(/setup_rising/, "setup_falling"); inside = 0 } \
+	    { print }' $(VIEWS)/$(TOP)_slow_1p08V_125C.lib > $(VIEWS_CHECK)/no_arc.lib
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS_CHECK)/no_arc.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	    $(routed_tables) > $(VIEWS_CHECK)/catch_arc.log 2>&1
+	grep '^func   hit_valid .*MISS no setup_rising arc from clk' $(VIEWS_CHECK)/catch_arc.log
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS)/$(TOP)_typ_1p20V_25C.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	    $(routed_tables) > $(VIEWS_CHECK)/catch_corner.log 2>&1
+	grep '^func   apb_pready .*MISS over' $(VIEWS_CHECK)/catch_corner.log
+	head -n 3000 $(VIEWS)/$(TOP)_slow_1p08V_125C.lib > $(VIEWS_CHECK)/cut.lib
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS_CHECK)/cut.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	    $(routed_tables) > $(VIEWS_CHECK)/catch_cut.log 2>&1
+	grep '^MISS .* not parsed' $(VIEWS_CHECK)/catch_cut.log
+
 # SIGN-OFF
 # Every level from a clean build to GDS, then the sign-off command and the checks of our own.
 signoff:

@@ -1,0 +1,253 @@
+import re
+import sys
+from bisect import bisect_right
+
+# ARGUMENTS
+# liberty_arcs.py LIBERTY SDC_DIR TOLERANCE_NS ROUTED_TABLE...
+liberty_file, sdc_folder, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
+routed_files = sys.argv[4:]
+
+
+class Unparsed(Exception):
+    pass
+
+
+# LIBERTY READER
+# Groups become (kind, arguments, attributes, children); a simple attribute keeps its text, a complex one
+# its argument list. Comments and line continuations go first.
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = text.replace("\\\n", " ")
+    for match in re.finditer(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+', text):
+        yield match.group(0)
+
+
+def parse(text):
+    stream = list(tokens(text))
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(stream):
+            raise Unparsed("the file ends inside a group")
+        token = stream[position]
+        if expected is not None and token != expected:
+            raise Unparsed(f"'{expected}' expected near token {position}, found '{token}'")
+        position += 1
+        return token
+
+    def group(kind, arguments):
+        attributes, children = {}, []
+        while stream[position] != "}":
+            name = take()
+            if stream[position] == ":":
+                take(":")
+                value = []
+                while stream[position] != ";":
+                    value.append(take())
+                take(";")
+                attributes[name] = " ".join(value).strip('"')
+                continue
+            take("(")
+            values = []
+            while stream[position] != ")":
+                token = take()
+                if token != ",":
+                    values.append(token.strip('"'))
+            take(")")
+            if position < len(stream) and stream[position] == "{":
+                take("{")
+                children.append(group(name, values))
+                take("}")
+            else:
+                if position < len(stream) and stream[position] == ";":
+                    take(";")
+                attributes.setdefault(name, values)
+        return (kind, arguments, attributes, children)
+
+    kind = take()
+    take("(")
+    arguments = []
+    while stream[position] != ")":
+        token = take()
+        if token != ",":
+            arguments.append(token.strip('"'))
+    take(")")
+    take("{")
+    try:
+        top = group(kind, arguments)
+    except IndexError:
+        raise Unparsed("the file ends inside a group")
+    take("}")
+    return top
+
+
+def numbers(values, what):
+    try:
+        return [float(item) for value in values for item in value.split(",") if item.strip()]
+    except ValueError:
+        raise Unparsed(f"{what}: not a list of numbers: {values}")
+
+
+def table(group, templates):
+    kind, arguments, attributes, _ = group
+    if arguments == ["scalar"]:
+        value = numbers(attributes.get("values", []), f"{kind} values")
+        if len(value) != 1:
+            raise Unparsed(f"{kind}: scalar table with {len(value)} values")
+        return [[0.0]], [value]
+    if not arguments or arguments[0] not in templates:
+        raise Unparsed(f"{kind}: unknown template {arguments}")
+    template = templates[arguments[0]]
+    axes = []
+    for index in ("index_1", "index_2"):
+        source = attributes.get(index, template.get(index))
+        if source is not None:
+            axes.append(numbers(source, f"{kind} {index}"))
+    if "values" not in attributes or not axes:
+        raise Unparsed(f"{kind}: no values or indices")
+    rows = [numbers([row], f"{kind} values") for row in attributes["values"]]
+    width = len(axes[1]) if len(axes) == 2 else len(axes[0])
+    if len(axes) == 2 and len(rows) != len(axes[0]) or any(len(row) != width for row in rows):
+        raise Unparsed(f"{kind}: {len(rows)} rows of {[len(row) for row in rows]} for indices {[len(a) for a in axes]}")
+    return axes, rows
+
+
+def between(axis, value):
+    if len(axis) == 1:
+        return 0, 0, 0.0
+    right = min(max(bisect_right(axis, value), 1), len(axis) - 1)
+    left = right - 1
+    return left, right, (value - axis[left]) / (axis[right] - axis[left])
+
+
+def look_up(axes, rows, first, second=None):
+    # Linear in each index, and straight on past the table's ends, as the timers do.
+    i, j, u = between(axes[0], first)
+    if len(axes) == 1:
+        return rows[0][i] + u * (rows[0][j] - rows[0][i])
+    k, l, v = between(axes[1], second)
+    low = rows[i][k] + v * (rows[i][l] - rows[i][k])
+    high = rows[j][k] + v * (rows[j][l] - rows[j][k])
+    return low + u * (high - low)
+
+
+# LIBERTY ARCS
+# {(pin, related pin, timing type, late)}: {table name: (axes, rows)}. The groups with an sdf_cond hold the
+# early times, the others the late ones.
+def read_liberty(path):
+    library = parse(open(path).read())
+    templates = {}
+    for kind, arguments, attributes, _ in library[3]:
+        if kind == "lu_table_template":
+            templates[arguments[0]] = attributes
+    cells = [child for child in library[3] if child[0] == "cell"]
+    if len(cells) != 1:
+        raise Unparsed(f"{len(cells)} cells in {path}")
+    arcs = {}
+    capacitances = {}
+
+    def pin_groups(group):
+        for child in group[3]:
+            if child[0] == "pin":
+                yield child
+            elif child[0] == "bus":
+                yield from pin_groups(child)
+
+    for _, arguments, attributes, children in pin_groups(cells[0]):
+        if "capacitance" in attributes:
+            total = float(attributes["capacitance"])
+            capacitances[arguments[0]] = {edge: float(attributes.get(f"{edge}_capacitance", total))
+                                          for edge in ("rise", "fall")}
+        for timing in children:
+            if timing[0] != "timing":
+                continue
+            attributes = timing[2]
+            if "timing_type" not in attributes:
+                raise Unparsed(f"pin {arguments[0]}: timing group without timing_type")
+            related = attributes.get("related_pin", "")
+            key = (arguments[0], related, attributes["timing_type"], "sdf_cond" not in attributes)
+            if key in arcs:
+                raise Unparsed(f"pin {arguments[0]}: two {attributes['timing_type']} groups from '{related}'")
+            arcs[key] = {child[0]: table(child, templates) for child in timing[3]}
+    return cells[0][1][0], capacitances, arcs
+
+
+# OUTPUT LOADS
+# The hand-off SDC gives every output port its load.
+def read_loads(folder, cell, mode):
+    loads = {}
+    path = f"{folder}/{cell}.{mode}.sdc"
+    for match in re.finditer(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", open(path).read()):
+        loads[match.group(2)] = float(match.group(1))
+    return loads
+
+
+# COMPARISON
+# An input's setup is compared as measured. An output's arc is read at the net load that a timer gives
+# it, the SDC's load and the pin's own capacitance, and compared with the routed time without derates.
+try:
+    cell, capacitances, arcs = read_liberty(liberty_file)
+except (Unparsed, IndexError, KeyError, ValueError, OSError) as error:
+    sys.exit(f"MISS {liberty_file} not parsed: {error}")
+
+misses = 0
+rows = 0
+loads = {}
+print(f"{'mode':6} {'port':15} {'kind':15} {'edge':4} {'clock':5} {'routed':>7} {'basis':>7} {'liberty':>7} "
+      f"{'diff':>7}  note")
+
+
+def row(mode, port, kind, edge, clock="-", routed=None, basis=None, liberty=None, note=""):
+    text = [f"{value:7.3f}" if value is not None else f"{'-':>7}" for value in (routed, basis, liberty)]
+    difference = f"{liberty - basis:+7.3f}" if liberty is not None else f"{'-':>7}"
+    print(f"{mode:6} {port:15} {kind:15} {edge:4} {clock:5} {' '.join(text)} {difference}  {note}".rstrip())
+
+
+for path in routed_files:
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        rows += 1
+        if fields[0] not in ("port", "none") or len(fields) != (10 if fields[0] == "port" else 5):
+            misses += 1
+            print(f"MISS unparsed line in {path}: {line.strip()}")
+            continue
+        mode, port, direction, edge = fields[1:5]
+        kind = "setup" if direction == "input" else "clock_to_output"
+        if fields[0] == "none":
+            misses += 1
+            row(mode, port, kind, edge, note="MISS no timed path in the routed layout")
+            continue
+        clock = fields[5]
+        routed, basis, clock_slew, data_slew = (float(field) for field in fields[6:10])
+        timing_type, name = ("setup_rising", f"{edge}_constraint") if direction == "input" else ("rising_edge", f"cell_{edge}")
+        arc = arcs.get((port, clock, timing_type, True))
+        if arc is None or name not in arc:
+            misses += 1
+            row(mode, port, kind, edge, clock, routed, basis, note=f"MISS no {timing_type} arc from {clock}")
+            continue
+        note = ""
+        if direction == "input":
+            liberty = look_up(*arc[name], clock_slew, data_slew)
+        else:
+            if mode not in loads:
+                loads[mode] = read_loads(sdc_folder, cell, mode)
+            if port not in loads[mode] or port not in capacitances:
+                misses += 1
+                row(mode, port, kind, edge, clock, routed, basis, note="MISS no load in the SDC or capacitance in the Liberty")
+                continue
+            load = loads[mode][port] + capacitances[port][edge]
+            liberty = look_up(*arc[name], clock_slew, load)
+            note = f"at {load:.4f} pF"
+        if abs(liberty - basis) > tolerance:
+            misses += 1
+            note = f"MISS over {tolerance:.3f} ns {note}"
+        row(mode, port, kind, edge, clock, routed, basis, liberty, note)
+
+if not rows:
+    misses += 1
+    print("MISS no routed timing was read")
+print(f"views_check: {rows} rows, {misses} misses")
+sys.exit(1 if misses else 0)
