@@ -234,6 +234,14 @@ views-check-catches: $(routed_tables) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).s
 	    $(routed_tables) > $(VIEWS_CHECK)/catch_cut.log 2>&1
 	grep '^MISS .* not parsed' $(VIEWS_CHECK)/catch_cut.log
 
+# METAL DENSITY
+# A figure for the chip, which adds the fill. The kit's rules on Metal1 to Metal5 hold any 800 um square
+# window, which its deck steps by half a window.
+.PHONY: density
+density: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/metal_density.py $(BUILD)/final.gds 800 400 > $(LOGS)/density.log 2>&1; \
+	    status=$$?; cat $(LOGS)/density.log; exit $$status
+
 # SIGN-OFF
 # Every level from a clean build to GDS, then the sign-off command and the checks of our own.
 signoff:
