@@ -95,22 +95,23 @@ def table(group, templates):
         value = numbers(attributes.get("values", []), f"{kind} values")
         if len(value) != 1:
             raise Unparsed(f"{kind}: scalar table with {len(value)} values")
-        return [[0.0]], [value]
+        return [], [[0.0]], [value]
     if not arguments or arguments[0] not in templates:
         raise Unparsed(f"{kind}: unknown template {arguments}")
     template = templates[arguments[0]]
-    axes = []
-    for index in ("index_1", "index_2"):
-        source = attributes.get(index, template.get(index))
+    axes, variables = [], []
+    for number in ("1", "2"):
+        source = attributes.get(f"index_{number}", template.get(f"index_{number}"))
         if source is not None:
-            axes.append(numbers(source, f"{kind} {index}"))
+            axes.append(numbers(source, f"{kind} index_{number}"))
+            variables.append(template.get(f"variable_{number}"))
     if "values" not in attributes or not axes:
         raise Unparsed(f"{kind}: no values or indices")
     rows = [numbers([row], f"{kind} values") for row in attributes["values"]]
     width = len(axes[1]) if len(axes) == 2 else len(axes[0])
     if len(axes) == 2 and len(rows) != len(axes[0]) or any(len(row) != width for row in rows):
         raise Unparsed(f"{kind}: {len(rows)} rows of {[len(row) for row in rows]} for indices {[len(a) for a in axes]}")
-    return axes, rows
+    return variables, axes, rows
 
 
 def between(axis, value):
@@ -121,12 +122,16 @@ def between(axis, value):
     return left, right, (value - axis[left]) / (axis[right] - axis[left])
 
 
-def look_up(axes, rows, first, second=None):
+def look_up(variables, axes, rows, point):
     # Linear in each index, and straight on past the table's ends, as the timers do.
-    i, j, u = between(axes[0], first)
+    if any(variable not in point for variable in variables):
+        raise Unparsed(f"a table indexed by {variables}, where {sorted(point)} were expected")
+    if not axes:
+        return rows[0][0]
+    i, j, u = between(axes[0], point[variables[0]])
     if len(axes) == 1:
         return rows[0][i] + u * (rows[0][j] - rows[0][i])
-    k, l, v = between(axes[1], second)
+    k, l, v = between(axes[1], point[variables[1]])
     low = rows[i][k] + v * (rows[i][l] - rows[i][k])
     high = rows[j][k] + v * (rows[j][l] - rows[j][k])
     return low + u * (high - low)
@@ -230,7 +235,7 @@ for path in routed_files:
             continue
         note = ""
         if direction == "input":
-            liberty = look_up(*arc[name], clock_slew, data_slew)
+            point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew}
         else:
             if mode not in loads:
                 loads[mode] = read_loads(sdc_folder, cell, mode)
@@ -239,8 +244,14 @@ for path in routed_files:
                 row(mode, port, kind, edge, clock, routed, basis, note="MISS no load in the SDC or capacitance in the Liberty")
                 continue
             load = loads[mode][port] + capacitances[port][edge]
-            liberty = look_up(*arc[name], clock_slew, load)
+            point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
             note = f"at {load:.4f} pF"
+        try:
+            liberty = look_up(*arc[name], point)
+        except Unparsed as error:
+            misses += 1
+            row(mode, port, kind, edge, clock, routed, basis, note=f"MISS {name} not read: {error}")
+            continue
         if abs(liberty - basis) > tolerance:
             misses += 1
             note = f"MISS over {tolerance:.3f} ns {note}"
