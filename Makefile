@@ -97,12 +97,14 @@ gds: $(BUILD)/final.gds
 
 # HAND-OFF VIEWS
 # One nominal extraction; each corner's SPEF scales its capacitance as sign-off does. Each corner's
-# Liberty is written in a session of its own, from constraints without set_driving_cell.
+# Liberty is written in a session of its own, from constraints without set_driving_cell, in functional
+# mode and again in shift mode for the chip's scan integration.
 VIEWS := $(BUILD)/views
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 export VIEWS
 view_files := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).func.sdc \
-    $(VIEWS)/$(TOP).shift.sdc $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+    $(VIEWS)/$(TOP).shift.sdc $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+    $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).lib)
 
 $(VIEWS) $(VIEWS)/sdc:
 	mkdir -p $@
@@ -117,7 +119,11 @@ $(VIEWS)/sdc/%.sdc: constraints/%.sdc | $(VIEWS)/sdc
 	sed '/set_driving_cell/d' $< > $@
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC)) flow/timing_model.tcl
-	VIEW_CORNER=$* $(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
+	VIEW_MODE=func VIEW_CORNER=$* $(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_$*.log)
+
+# Make takes the rule with the shorter stem, so the shift views never fall to the rule above.
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP)_%.spef $(patsubst constraints/%,$(VIEWS)/sdc/%,$(SDC)) flow/timing_model.tcl
+	VIEW_MODE=shift VIEW_CORNER=$* $(call layout,flow/timing_model.tcl,$(LOGS)/timing_model_shift_$*.log)
 
 $(VIEWS)/$(TOP).%.sdc: $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(SDC) flow/write_sdc.tcl
 	VIEW_MODE=$* $(call layout,flow/write_sdc.tcl,$(LOGS)/write_sdc_$*.log)
