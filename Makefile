@@ -206,39 +206,54 @@ power-sources: $(BUILD)/final.odb
 	sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log
 
 # VIEWS AGAINST THE LAYOUT
-# The slow-corner Liberty view read back at a few ports of each interface, against the routed layout
-# timed in the mode that uses them. Its arcs must come within 5 ps of the routed times.
+# The slow-corner Liberty views read back at a few ports of each interface, against the routed layout
+# timed in the mode that uses them: the functional view for the data and APB ports, the shift view for
+# the scan chains of both clocks. Their arcs must come within 5 ps of the routed times. scan_en is held
+# by case analysis in both modes, so it must have no timed path and no arc in either view.
 VIEWS_CHECK := build/views_check
 VIEW_TOLERANCE := 0.005
+SLOW_VIEW := $(VIEWS)/$(TOP)_slow_1p08V_125C.lib
+SLOW_SHIFT_VIEW := $(VIEWS)/$(TOP)_shift_slow_1p08V_125C.lib
 .PHONY: views-check views-check-catches
 
 $(VIEWS_CHECK):
 	mkdir -p $@
 
-$(VIEWS_CHECK)/routed_%.txt: $(BUILD)/final.odb $(VIEWS)/$(TOP)_slow_1p08V_125C.lib scripts/port_timing.tcl $(SDC) | $(VIEWS_CHECK)
+$(VIEWS_CHECK)/routed_%.txt: $(BUILD)/final.odb $(SLOW_VIEW) scripts/port_timing.tcl $(SDC) | $(VIEWS_CHECK)
 	PORT_MODE=$* PORT_TABLE=$@ $(call layout,scripts/port_timing.tcl,$(VIEWS_CHECK)/port_timing_$*.log)
 
 routed_tables := $(VIEWS_CHECK)/routed_func.txt $(VIEWS_CHECK)/routed_shift.txt
-views-check: $(routed_tables) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc
-	$(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEWS) $(VIEW_TOLERANCE) \
+views-check: $(routed_tables) $(SLOW_SHIFT_VIEW) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc
+	$(PYTHON_EXE) scripts/liberty_arcs.py $(SLOW_VIEW) $(SLOW_SHIFT_VIEW) $(VIEWS) $(VIEW_TOLERANCE) \
 	    $(routed_tables) > $(VIEWS_CHECK)/views_check.log 2>&1; \
 	    status=$$?; cat $(VIEWS_CHECK)/views_check.log; exit $$status
 
-# The comparison must fail on a view without hit_valid's setup arc, on the typical view given as the
-# slow one, and on a view cut short.
-views-check-catches: $(routed_tables) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc
+# The comparison must fail on a view without hit_valid's setup arc, on the typical views given as the
+# slow ones, on a view cut short, on the functional view given as the shift one, and on a shift view
+# with an arc at scan_en.
+views-check-catches: $(routed_tables) $(SLOW_SHIFT_VIEW) $(VIEWS)/$(TOP).func.sdc $(VIEWS)/$(TOP).shift.sdc
 	awk '/pin\("hit_valid"\)/ { inside = 1 } inside && /setup_rising/ { sub(/setup_rising/, "setup_falling"); inside = 0 } \
-	    { print }' $(VIEWS)/$(TOP)_slow_1p08V_125C.lib > $(VIEWS_CHECK)/no_arc.lib
-	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS_CHECK)/no_arc.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	    { print }' $(SLOW_VIEW) > $(VIEWS_CHECK)/no_arc.lib
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS_CHECK)/no_arc.lib $(SLOW_SHIFT_VIEW) $(VIEWS) $(VIEW_TOLERANCE) \
 	    $(routed_tables) > $(VIEWS_CHECK)/catch_arc.log 2>&1
 	grep '^func   hit_valid .*MISS no setup_rising arc from clk' $(VIEWS_CHECK)/catch_arc.log
-	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS)/$(TOP)_typ_1p20V_25C.lib $(VIEWS) $(VIEW_TOLERANCE) \
-	    $(routed_tables) > $(VIEWS_CHECK)/catch_corner.log 2>&1
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS)/$(TOP)_typ_1p20V_25C.lib $(VIEWS)/$(TOP)_shift_typ_1p20V_25C.lib \
+	    $(VIEWS) $(VIEW_TOLERANCE) $(routed_tables) > $(VIEWS_CHECK)/catch_corner.log 2>&1
 	grep '^func   apb_pready .*MISS over' $(VIEWS_CHECK)/catch_corner.log
-	head -n 3000 $(VIEWS)/$(TOP)_slow_1p08V_125C.lib > $(VIEWS_CHECK)/cut.lib
-	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS_CHECK)/cut.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	grep '^shift  scan_out\[0\] .*MISS over' $(VIEWS_CHECK)/catch_corner.log
+	head -n 3000 $(SLOW_VIEW) > $(VIEWS_CHECK)/cut.lib
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(VIEWS_CHECK)/cut.lib $(SLOW_SHIFT_VIEW) $(VIEWS) $(VIEW_TOLERANCE) \
 	    $(routed_tables) > $(VIEWS_CHECK)/catch_cut.log 2>&1
 	grep '^MISS .* not parsed' $(VIEWS_CHECK)/catch_cut.log
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(SLOW_VIEW) $(SLOW_VIEW) $(VIEWS) $(VIEW_TOLERANCE) \
+	    $(routed_tables) > $(VIEWS_CHECK)/catch_mode.log 2>&1
+	grep '^shift  scan_in\[7\] .*MISS no setup_rising arc from pclk' $(VIEWS_CHECK)/catch_mode.log
+	grep '^shift  scan_out\[0\] .*MISS no rising_edge arc from clk' $(VIEWS_CHECK)/catch_mode.log
+	sed '/pin("scan_en")/a timing() { related_pin : "clk" ; timing_type : setup_rising ; }' $(SLOW_SHIFT_VIEW) \
+	    > $(VIEWS_CHECK)/held_arc.lib
+	! $(PYTHON_EXE) scripts/liberty_arcs.py $(SLOW_VIEW) $(VIEWS_CHECK)/held_arc.lib $(VIEWS) $(VIEW_TOLERANCE) \
+	    $(routed_tables) > $(VIEWS_CHECK)/catch_held.log 2>&1
+	grep '^shift  scan_en .*MISS setup_rising arc with clk' $(VIEWS_CHECK)/catch_held.log
 
 # METAL DENSITY
 # A figure for the chip, which adds the fill. The kit's rules on Metal1 to Metal5 hold any 800 um square

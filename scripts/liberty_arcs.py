@@ -3,9 +3,10 @@ import sys
 from bisect import bisect_right
 
 # ARGUMENTS
-# liberty_arcs.py LIBERTY SDC_DIR TOLERANCE_NS ROUTED_TABLE...
-liberty_file, sdc_folder, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
-routed_files = sys.argv[4:]
+# liberty_arcs.py FUNC_LIBERTY SHIFT_LIBERTY SDC_DIR TOLERANCE_NS ROUTED_TABLE...
+liberty_files = {"func": sys.argv[1], "shift": sys.argv[2]}
+sdc_folder, tolerance = sys.argv[3], float(sys.argv[4])
+routed_files = sys.argv[5:]
 
 
 class Unparsed(Exception):
@@ -178,27 +179,35 @@ def read_liberty(path):
     return cells[0][1][0], capacitances, arcs
 
 
-# OUTPUT LOADS
-# The hand-off SDC gives every output port its load.
-def read_loads(folder, cell, mode):
-    loads = {}
-    path = f"{folder}/{cell}.{mode}.sdc"
-    for match in re.finditer(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", open(path).read()):
+# OUTPUT LOADS AND HELD PORTS
+# The hand-off SDC gives every output port its load, and the value of every port held by case analysis.
+def read_constraints(folder, cell, mode):
+    loads, held = {}, {}
+    text = open(f"{folder}/{cell}.{mode}.sdc").read()
+    for match in re.finditer(r"set_load -pin_load (\S+) \[get_ports \{([^}]+)\}\]", text):
         loads[match.group(2)] = float(match.group(1))
-    return loads
+    for match in re.finditer(r"set_case_analysis (\S+) \[get_ports \{([^}]+)\}\]", text):
+        held[match.group(2)] = match.group(1)
+    return loads, held
 
 
 # COMPARISON
 # An input's setup is compared as measured. An output's arc is read at the net load that a timer gives
 # it, the SDC's load and the pin's own capacitance, and compared with the routed time without derates.
-try:
-    cell, capacitances, arcs = read_liberty(liberty_file)
-except (Unparsed, IndexError, KeyError, ValueError, OSError) as error:
-    sys.exit(f"MISS {liberty_file} not parsed: {error}")
+# Each mode's rows are read against that mode's view.
+libraries = {}
+for mode, path in liberty_files.items():
+    try:
+        libraries[mode] = read_liberty(path)
+    except (Unparsed, IndexError, KeyError, ValueError, OSError) as error:
+        sys.exit(f"MISS {path} not parsed: {error}")
+cell = libraries["func"][0]
+if libraries["shift"][0] != cell:
+    sys.exit(f"MISS the shift view holds cell {libraries['shift'][0]}, not {cell}")
 
 misses = 0
 rows = 0
-loads = {}
+constraints = {}
 print(f"{'mode':6} {'port':15} {'kind':15} {'edge':4} {'clock':5} {'routed':>7} {'basis':>7} {'liberty':>7} "
       f"{'diff':>7}  note")
 
@@ -220,6 +229,29 @@ for path in routed_files:
             print(f"MISS unparsed line in {path}: {line.strip()}")
             continue
         mode, port, direction, edge = fields[1:5]
+        if mode not in libraries:
+            misses += 1
+            print(f"MISS unknown mode in {path}: {line.strip()}")
+            continue
+        _, capacitances, arcs = libraries[mode]
+        if mode not in constraints:
+            constraints[mode] = read_constraints(sdc_folder, cell, mode)
+        loads, held = constraints[mode]
+
+        # A port held by case analysis must have no timed path and no arc, to it or from it.
+        if port in held:
+            found = sorted({(key[1] if key[0] == port else key[0], key[2]) for key in arcs if port in key[:2]})
+            if fields[0] != "none":
+                misses += 1
+                row(mode, port, "case_analysis", edge, fields[5], note=f"MISS timed from {fields[5]}, though held at {held[port]}")
+            elif found:
+                misses += 1
+                other, timing_type = found[0]
+                row(mode, port, "case_analysis", edge, note=f"MISS {timing_type} arc with {other}, though held at {held[port]}")
+            else:
+                row(mode, port, "case_analysis", edge, note=f"no arc expected and none found: held at {held[port]}")
+            continue
+
         kind = "setup" if direction == "input" else "clock_to_output"
         if fields[0] == "none":
             misses += 1
@@ -237,13 +269,11 @@ for path in routed_files:
         if direction == "input":
             point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew}
         else:
-            if mode not in loads:
-                loads[mode] = read_loads(sdc_folder, cell, mode)
-            if port not in loads[mode] or port not in capacitances:
+            if port not in loads or port not in capacitances:
                 misses += 1
                 row(mode, port, kind, edge, clock, routed, basis, note="MISS no load in the SDC or capacitance in the Liberty")
                 continue
-            load = loads[mode][port] + capacitances[port][edge]
+            load = loads[port] + capacitances[port][edge]
             point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
             note = f"at {load:.4f} pF"
         try:

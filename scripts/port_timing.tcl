@@ -23,6 +23,7 @@ set ports [dict get {
         hit_data[0] hit_data[16] hit_data[31] hit_valid hit_sof hit_eof hit_ready
         clu_ready clu_valid clu_last clu_data[0] clu_data[32] clu_data[63]
         apb_paddr[0] apb_paddr[7] apb_pwdata[0] apb_pwdata[15] apb_psel apb_prdata[0] apb_prdata[15] apb_pready
+        scan_en
     }
     shift {
         scan_in[0] scan_in[7] scan_en scan_out[0] scan_out[7]
