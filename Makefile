@@ -27,7 +27,7 @@ export SYNTH_INCLUDES := $(RTL_INCLUDES)
 .PHONY: all synth floorplan scan pdn spares place stitch placed timing-place check-floorplan \
     check-floorplan-catches check-flow equiv early ci ci-flow picture clean FORCE \
     cts groute droute final routed gds views timing-final check-clock check-final check-catches \
-    power-sources signoff picture-final
+    power-sources signoff picture-final clock-corners release
 .DELETE_ON_ERROR:
 
 all: placed
@@ -179,6 +179,14 @@ check-clock: $(BUILD)/final.odb $(FINAL_SPEF)
 	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock.log); \
 	    status=$$?; grep -E '^(MISS|ok|note|latency|  |check_)' $(LOGS)/check_clock.log; exit $$status
 
+# The same latencies at the typical and fast corners, reported for the integration notes.
+clock-corners: $(BUILD)/final.odb $(VIEWS)/$(TOP)_typ_1p20V_25C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef
+	for corner in typ_1p20V_25C fast_1p32V_m40C; do \
+	    CHECK_CORNER=$$corner CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(VIEWS)/$(TOP)_$$corner.spef \
+	        $(call layout,scripts/check_clock.tcl,$(LOGS)/check_clock_$$corner.log) || exit 1; \
+	    grep -E '^(corner|latency|check_)' $(LOGS)/check_clock_$$corner.log; \
+	done
+
 check-final: $(BUILD)/final.odb $(FINAL_SPEF)
 	CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) $(call layout,scripts/check_final.tcl,$(LOGS)/check_final.log); \
 	    status=$$?; grep -E '^(MISS|ok|note|utilization|fill|check_)' $(LOGS)/check_final.log; exit $$status
@@ -268,12 +276,20 @@ density: $(BUILD)/final.gds
 signoff:
 	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb
 	$(MAKE) views
-	signoff run signoff/$(TOP).toml --out build/signoff_full; \
-	    status=$$?; $(MAKE) check-clock check-final check-catches || status=1; \
+	signoff run signoff/$(TOP).toml --record --out build/signoff_full; \
+	    status=$$?; $(MAKE) check-clock clock-corners check-final check-catches || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches || status=1; \
-	    $(MAKE) b b-equiv b-xor b-xor-catches b-flag b-timing || status=1; \
+	    $(MAKE) gating gating-catches views-check views-check-catches density || status=1; \
+	    $(MAKE) b b-views b-equiv b-xor b-xor-catches b-masks b-lef b-lef-catches b-gates-catches b-flag \
+	        b-timing || status=1; \
 	    $(MAKE) b-signoff || status=1; exit $$status
+
+# RELEASE
+# The release bars of both steppings, each a whole run of its own, after make signoff has passed.
+release:
+	signoff run signoff/$(TOP).toml --release --out build/release_a; status=$$?; \
+	    signoff run signoff/$(TOP)_b.toml --release --out build/release_b || status=1; exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb

@@ -4,8 +4,10 @@ set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set misses 0
 
 proc judge {ok text} {
-    upvar #0 misses misses
-    if {$ok} {
+    upvar #0 misses misses judged judged
+    if {!$judged} {
+        puts "note $text (not judged at this corner)"
+    } elseif {$ok} {
         puts "ok   $text"
     } else {
         puts "MISS $text"
@@ -13,11 +15,15 @@ proc judge {ok text} {
     }
 }
 
-# LAYOUT AT THE SLOW CORNER
+# LAYOUT AT ONE CORNER
+# The targets are set at the slow corner. Other corners are reported for the integration notes.
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : $slow_corner}]
+set judged [expr {$corner eq $slow_corner}]
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
-foreach lib $liberty_slow { read_liberty $lib }
+foreach lib $liberty($corner) { read_liberty $lib }
+puts "corner $corner"
 read_def $layout_def
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -67,5 +73,9 @@ foreach clock {clk pclk} {
 }
 
 # VERDICT
-puts [expr {$misses ? "check_clock: $misses misses" : "check_clock: all targets met"}]
+if {!$judged} {
+    puts "check_clock: reported at $corner, judged only at $slow_corner"
+} else {
+    puts [expr {$misses ? "check_clock: $misses misses" : "check_clock: all targets met"}]
+}
 exit [expr {$misses ? 1 : 0}]
