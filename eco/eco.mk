@@ -10,7 +10,7 @@ B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 B_LOGS := $(ECO)/logs
 
-.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-views b-lef b-lef-catches \
+.PHONY: b b-rtl b-synth b-flag b-equiv b-xor b-xor-catches b-timing b-signoff b-gates-catches b-views b-lef b-lef-catches \
     b-masks
 
 b: $(ECO)/b_final.gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
@@ -104,6 +104,11 @@ b-lef-catches: $(VIEWS)/$(TOP).lef $(B_VIEWS)/$(TOP).lef | $(B_LOGS)
 	! $(PYTHON_EXE) eco/lef_compare.py $(VIEWS)/$(TOP).lef $(ECO)/moved_pin.lef > $(B_LOGS)/lef_catch.log 2>&1
 	grep '^MISS only in B  PIN hit_valid: RECT' $(B_LOGS)/lef_catch.log
 
+# The ECO must stop when a change needs more spare cells than the limit: here 20, below the cut's 22.
+b-gates-catches: $(BUILD)/final.odb | $(B_LOGS)
+	! ECO_BUILD=$(ECO)/limit ECO_SPARE_LIMIT=20 $(call layout,flow/eco_b.tcl,$(B_LOGS)/eco_limit.log)
+	grep 'eco: change cut needs 22 spare cells, more than 20' $(B_LOGS)/eco_limit.log
+
 # EQUIVALENCE
 # B's layout netlist against the patched RTL, with scan held off and the scan outputs left out as in A.
 b-equiv: $(ECO)/equiv.pass
@@ -151,4 +156,4 @@ b-timing: $(BUILD)/final.odb $(ECO)/b_final.odb | $(B_LOGS)
 
 # SIGN-OFF
 b-signoff: b
-	signoff run signoff/clutha_htc_b.toml --out $(ECO)/signoff_b
+	signoff run signoff/clutha_htc_b.toml --record --out $(ECO)/signoff_b

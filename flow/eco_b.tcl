@@ -1,5 +1,7 @@
 source flow/settings.tcl
 source eco/b_stepping_gates.tcl
+# A lower limit from the environment shows that the count is judged.
+if {[info exists ::env(ECO_SPARE_LIMIT)]} { set b_stepping_limit $::env(ECO_SPARE_LIMIT) }
 set build $::env(FLOW_BUILD)
 set eco_build $::env(ECO_BUILD)
 
