@@ -9,8 +9,13 @@ step() {
 }
 
 # SOURCES
-# Lock, design description, testbench, coverage and mutants by the sign-off command.
+# Lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench,
+# and the clock gate bench on both steppings.
 step signoff run signoff/clutha_htc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+step make b-rtl
+step signoff run signoff/clutha_htc_b.toml --only design,bench --out build/signoff_ci_b
+step make gating
+step make gating-catches
 
 # LAYOUT THROUGH PLACEMENT
 # A step that depends on the placement fails with it.
