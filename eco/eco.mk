@@ -48,8 +48,8 @@ $(B_NETLIST): $(B_RTL)/patched $(SDC) tools/synth.tcl tools/tools.mk $(SETTINGS)
 b-synth: $(B_NETLIST)
 
 # FLAG ORDER
-# A set and a clear of the saturation flag on one edge leave it set. The top-level bench cannot tell
-# that edge, so the register file is simulated alone, with the clear moved an edge at a time.
+# A set and a clear of the saturation flag on one edge leave it set. The top-level bench checks it at
+# the counters' edge; here the register file is simulated alone, with the clear moved an edge at a time.
 b-flag: $(B_RTL)/patched | $(B_LOGS)
 	$(call gate_sim,clutha_flag_tb,eco/clutha_flag_tb.sv,$(B_RTL)/rtl/clutha_regs.sv,$(B_LOGS)/flag.log,); \
 	    status=$$?; tail -2 $(B_LOGS)/flag.log; grep -q '^BENCH PASS' $(B_LOGS)/flag.log || status=1; exit $$status

@@ -14,9 +14,9 @@ gds = "build/eco/b_final.gds"
 start = "build/flow/final.def"
 keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
-# The order rule of the saturation flag (a set and a clear on one edge leave it set) depends on the
-# edge of the counter load, which the top-level bench cannot see, so a unit bench of the register
-# file checks it.
+# The top-level bench checks the flag's order rule at the counters' edge in its apb run. This unit
+# bench of the register file also moves the clear an edge at a time around the set. It does not count
+# at a release.
 [[extra_bench]]
 top = "clutha_flag_tb"
 files = ["eco/clutha_flag_tb.sv"]
