@@ -43,7 +43,7 @@ Results of the ECO on run 16's database:
 
 A keeps more than the 4.5 ns that review finding R5 asked for. B's worst path starts at the cut copy, which lies about 1 mm west of ``d_min_q``, and still meets with 2.6 ns. The block's worst slack is 0.979 ns and hold 0.085 ns in both steppings.
 
-The first whole sign-off run of B (02:00 to 02:55, at the same time as an A run) passed 28 checks, frozen, equiv, rtl, drc, lvs, slack and gatesim among them. It failed exceptions, because it read the functional constraints before the unmatched ``scan_out`` exception was removed, mutants at 24 of 30, and record. Of the six surviving mutants of B's draw, five are A's survivors. The sixth, a bit of the fourth list entry in the peak finder's merge, is drawn for B and not for A, since B's changed files change the draw over all modules.
+Run 14, the first whole sign-off run of B (02:00 to 02:55, at the same time as an A run), passed 28 checks, frozen, equiv, rtl, drc, lvs, slack and gatesim among them. It failed exceptions, because it read the functional constraints before the unmatched ``scan_out`` exception was removed, mutants at 24 of 30, and record. Of the six surviving mutants of B's draw, five are A's survivors. The sixth, a bit of the fourth list entry in the peak finder's merge, is drawn for B and not for A, since B's changed files change the draw over all modules.
 
 Run 17 was the second whole run of B (03:36 to 04:00, with ``--record``), on the B database built from run 16's A database and with the current testbench::
 
@@ -54,4 +54,4 @@ Run 17 was the second whole run of B (03:36 to 04:00, with ``--record``), on the
           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
   SIGNOFF FAIL clutha_htc_b (not signed off): 29 passed; failed: mutants
 
-The testbench now caught survivor 12, which the first run had missed because its B testbench was built before the test-mode SRAM check existed. Survivor 25 is a mux of the peak finder's list merge whose select can never be true (the fourth entry is never placed in the third slot), and its proof stopped at the limit of 8 frames. The same corruption on a reachable path, entry 3 kept in its own slot with a value bit cleared, is caught by the ``peaks``, ``random``, ``workload`` and ``frames`` runs, so no new test would add anything. The mutants item stands in the pending list with this reason, and B is not signed off.
+The testbench now caught survivor 12, which the first run had missed because its B testbench was built before the test-mode SRAM check existed. Survivor 25 is a mux of the peak finder's list merge whose select can never be true (the fourth entry is never placed in the third slot), and its proof stopped at the limit of 8 frames. The same corruption on a reachable path, entry 3 kept in its own slot with a value bit cleared, is caught by the ``peaks``, ``random``, ``workload`` and ``frames`` runs, so no new test would add anything. The mutants item stood in the pending list with this reason until the counter edge checks caught survivors 5 and 94 (see the mutants record), which brought B's draw to 26 of 30.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit. Every run, a layout or a whole sign-off run, has one number, and the records use only that number. Run 13's layout was not kept, so it names no commit. Runs 11 and 14 have no record.
+Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit. Every run, a layout or a whole sign-off run, has one number, and the records use only that number. Run 13's layout was not kept, so it names no commit. Run 11 has no record. Run 14 is the first whole sign-off run of B, described in the B stepping's record.
 
 .. list-table::
    :header-rows: 1
