@@ -1,52 +1,209 @@
 Integration notes
 =================
 
-Clutha-HTC is delivered as a hard block for the sector strip of the trigger ASIC, between the hit concentrator to the north and the link serializers to the south. These notes give what chip integration needs beyond the interface note (Clutha-HTC interface).
+Clutha-HTC is delivered as a hard block for the sector strip of the trigger ASIC, between the hit concentrator to the north and the link serializers to the south. It comes in two steppings, A and B, with one outline, one pin set and one abstract. These notes give what chip integration needs beyond the interface note (Clutha-HTC interface). Figures are from run 18 of the runs index, the ``make signoff`` run of the release.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/flow/views/``:
+Both view sets are written by the same scripts, A's from A's routed database and B's from B's.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - A (``make views``)
+     - B (``make b-views``)
    * - layout
      - ``clutha_htc.gds``
+     - ``build/flow/views/``
+     - ``build/eco/views/``
    * - abstract
      - ``clutha_htc.lef``
-   * - timing, one per corner
+     - ``build/flow/views/``
+     - ``build/eco/views/``, equal to A's
+   * - timing, functional mode, one per corner
      - ``clutha_htc_slow_1p08V_125C.lib``, ``clutha_htc_typ_1p20V_25C.lib``, ``clutha_htc_fast_1p32V_m40C.lib``
+     - ``build/flow/views/``
+     - ``build/eco/views/``
+   * - timing, shift mode, one per corner
+     - ``clutha_htc_shift_<corner>.lib``
+     - ``build/flow/views/``
+     - ``build/eco/views/``
    * - netlist
      - ``clutha_htc.v``
+     - ``build/flow/views/``
+     - ``build/eco/views/``
    * - parasitics, one per corner
      - ``clutha_htc_<corner>.spef``
+     - ``build/flow/views/``
+     - ``build/eco/views/``
    * - constraints by mode
      - ``clutha_htc.func.sdc``, ``clutha_htc.shift.sdc``
+     - ``build/flow/views/``
+     - ``build/eco/views/``
 
-Each timing view is written in a session with one corner loaded, so the fast view carries the fast clock-to-output delays. The B stepping has the same outline, pins and abstract, and its own GDS and netlist (``make b``).
+- Each timing view is written in a session with one corner loaded, so the fast view carries the fast clock-to-output delays. The views are written from the constraints without ``set_driving_cell``, so no arc counts a driver at the clock port.
+- The functional views carry no scan timing. The shift views carry the ``scan_in`` setup and hold and the ``scan_out`` clock-to-output of both clocks. ``scan_en`` and ``scan_mode`` have no arc in either view, because each mode holds them by case analysis.
+- ``make b-lef`` compares the two abstracts and fails on any difference. In run 18 they were equal: 172 pins, 278 pin shapes and 6 obstruction shapes.
+- B's timing views differ from A's by up to 7 ps at the ports (``hit_ready`` clock-to-output), so the chip must time each stepping with its own views.
+
+``make views-check`` reads the slow views back against the block's routed timing at the ports of each interface (hit, cluster, APB and scan). The setup of an input counts from the clock port: the path to the register and its setup, less the capture clock's insertion, without the input delay and the uncertainty. The clock-to-output of an output includes the clock insertion and, as the views do, no OCV derate. In run 18 every row agreed within 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Routed, slow corner (ns)
+     - Liberty less routed (ns)
+   * - ``hit_*`` inputs, setup
+     - -0.703 to -0.388
+     - 0.000
+   * - ``clu_ready``, setup
+     - 0.941 to 1.035
+     - 0.000
+   * - APB inputs, setup
+     - 0.234 to 0.313
+     - 0.000
+   * - ``hit_ready`` and ``clu_*`` outputs, clock-to-output
+     - 2.027 to 2.431
+     - 0.000 to +0.001
+   * - ``apb_prdata``, ``apb_pready``, clock-to-output
+     - 0.785 to 0.869
+     - +0.001
+   * - ``scan_in[0]`` (clk), ``scan_in[7]`` (pclk), setup in shift
+     - -0.437 to 0.344
+     - 0.000
+   * - ``scan_out[0]`` (clk), ``scan_out[7]`` (pclk), clock-to-output in shift
+     - 0.931 to 2.977
+     - +0.001
 
 Outline and pins
 ----------------
 
-The die is a 4:1 rectangle set by the floorplan script from the netlist (52% starting utilization by the specification's definition). The outline of the current layout is in the README. Hit pins sit at the centre of the north edge, cluster pins at the centre of the south edge, and clocks, resets, APB and scan on the west edge. All pins are on Metal2 to Metal4. The macros block Metal1 to Metal4 over most of the north and south edges, so the chip's routes to the block should come in at the pin openings.
+The die is 2736.96 x 684.18 um (4:1), around a core of 2720.64 x 676.62 um. It was fixed at RTL freeze, and B keeps it. The macros sit in a north and a south row against the core edges, with the logic in the channel between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place (um from the die's west edge, or south edge for the west pins)
+   * - ``hit_*`` (36)
+     - north
+     - Metal2
+     - 1289 to 1438, in the opening between the two hit stores
+   * - ``clu_*`` (67)
+     - south
+     - Metal2
+     - 1382 to 1448, in the opening at the centre of the south row
+   * - clocks, resets, APB, ``scan_*`` (67)
+     - west
+     - Metal3
+     - 236 to 449, between the two macro rows
+
+The order of the pins along each edge is the placer's, at least two tracks apart, and the LEF gives each pin's place. B keeps the order and the shapes, which its sign-off checks. The macros block Metal1 to Metal4 over most of the north and south edges, so the chip's routes must reach the north and south pins through those openings, and the west pins from the west. Metal5 carries signals over the macros and TopMetal1 the supply straps. TopMetal2 is left free over the whole block.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, VDD and VSS, every 50.4 um across the whole height. The SRAMs' VDDARRAY is tied to VDD inside the block. We assume that the chip joins each TopMetal1 strap from its own TopMetal2 supply rails at both ends of the strap (the north and south edges). The sign-off drop analysis feeds the block at exactly those points (``make power-sources`` prints them). A chip grid that feeds fewer points must repeat the analysis, and the 2% limit is shared between the chip's drop and the block's. TopMetal2 is left free over the whole block.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, every 50.4 um across the whole height. The SRAMs' VDDARRAY is tied to VDD inside the block. We assume that the chip joins each TopMetal1 strap from its own TopMetal2 supply rails at both ends of the strap (the north and south edges). The sign-off drop analysis feeds the block at exactly those points (``make power-sources`` prints them).
+
+In run 18 the static drop was 0.115% on VDD (1.38 mV) and 0.115% on VSS at 63.8 mW, typical corner, with the workload run's activity. That is about 6% of the 2% limit. The rest is the chip's. A chip grid that feeds fewer points must repeat the analysis.
 
 Clocks and resets
 -----------------
 
 - ``clk`` is 120.24 MHz from the bunch-crossing clock multiplier, and ``pclk`` 25 MHz from the slow-control domain. They are asynchronous, and the block synchronizes everything that crosses between them.
-- The block's clock insertion at the slow corner is about 1.6 ns on ``clk`` and 0.44 ns on ``pclk`` (see the README for the run). The port budgets count from the mean clock arrival at the port registers, so the chip must balance its own launch and capture registers against that insertion.
+- The port budgets count from the mean clock arrival at the port registers, so the chip must balance its own launch and capture registers against the block's insertion.
 - ``rst_n`` and ``presetn`` are asynchronous and may be driven by any chip reset source. Each must be held low for at least 200 ns.
 - ``scan_mode`` switches the reset synchronizers to the raw reset pins. It must change only while both resets are asserted, because a change of ``scan_mode`` reaches the reset of some crossing registers by two paths and can give a short reset pulse.
+
+Clock insertion and register skew of run 18 (``make check-clock clock-corners``, every register clock pin, routed parasitics, without OCV derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (ns)
+     - ``clk`` skew (ns)
+     - ``pclk`` insertion (ns)
+     - ``pclk`` skew (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.486 to 1.611
+     - 0.125
+     - 0.429 to 0.439
+     - 0.009
+   * - typical, 1.20 V, 25 C
+     - 0.944 to 1.007
+     - 0.063
+     - 0.273 to 0.280
+     - 0.007
+   * - fast, 1.32 V, -40 C
+     - 0.636 to 0.673
+     - 0.037
+     - 0.180 to 0.188
+     - 0.008
+
+The SRAM clock pins are fed 0.44 to 0.54 ns ahead of the register mean at the slow corner.
 
 Test
 ----
 
-There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``pclk`` flops. Their lengths are printed by ``make scan-shift``. Shift runs both clocks at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_out`` is held low whenever ``scan_mode`` is low. The SRAMs are held disabled in test mode and are not on the chains. Their built-in test pins are tied off.
+There are eight scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flops (645 or 646 each) and chain 7 the 231 ``pclk`` flops, 4,749 in all. ``make scan-shift`` traces them in the netlist and shifts a pattern through each. Shift runs both clocks at 25 MHz with ``scan_mode`` and ``scan_en`` high. ``scan_out`` is held low whenever ``scan_mode`` is low.
+
+Scan does not reach:
+
+- the SRAM arrays. They are held disabled while ``scan_mode`` is high, and their built-in test pins (``*_BIST_*``) are tied off, so the chip has no access to them.
+- the logic that only drives SRAM pins, such as the address, write data and enable gating, which no scan flop observes.
+- the SRAM read paths. In test mode the read data are not driven by a read, so the registers that take them capture no tested value.
+
+A memory test of the arrays needs a BIST controller at the chip level or a functional test through the hit and cluster ports.
+
+Fill and density
+----------------
+
+The block has no metal fill. Fill and the density rules are left to the chip, whose windows take in the block's surroundings. The block's own density from the final GDS (``make density``, windows of 800 um clipped to the die's height, stepped by 400 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the die
+     - Window minimum
+     - Window maximum
+   * - Metal1
+     - 32.4%
+     - 31.2%
+     - 33.3%
+   * - Metal2
+     - 22.7%
+     - 16.3%
+     - 27.0%
+   * - Metal3
+     - 27.8%
+     - 21.0%
+     - 32.5%
+   * - Metal4
+     - 24.7%
+     - 16.6%
+     - 29.8%
+   * - Metal5
+     - 11.9%
+     - 11.7%
+     - 13.0%
+   * - TopMetal1
+     - 8.6%
+     - 8.4%
+     - 8.7%
+
+TopMetal2 is not drawn. Without fill several layers lie below the kit's lower bound of 25% (Metal5 and TopMetal1 over the whole die, Metal2 to Metal4 in some windows), so the chip's fill must raise them.
+
+B stepping
+----------
+
+B adds the distance cut and the saturation flag of the interface note, on spare cells of A's routed database. The logic that changes drives ``u_refit.accumulate_q`` (its D input), the refit's clock gate enable and ``u_regs.apb_prdata_q[0]``, and two spare flops in the register file become the snapshot-loaded stage and the flag, read as ``STATUS`` bit 0. The control bit is ``SPARE`` bits 7:0 (the cut, 0 keeps A's behaviour). The change uses 22 spare cells for the cut and 13 for the flag.
+
+The masks that B changes are Metal2 to Metal5 and Via1 to Via4 (``make b-masks``). Every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1 are the same as in A, which ``make b-xor`` checks below Metal1 and fails on.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit. Every run, a layout or a whole sign-off run, has one number, and the records use only that number. Run 13's layout was not kept, so it names no commit. Run 11 has no record. Run 14 is the first whole sign-off run of B, described in the B stepping's record.
+Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty. Placement runs have ideal clocks, routed runs extracted parasitics. Area is the standard-cell area. Runs 1 to 9 used the RTL of the working tree before the design description was committed, so they name no commit. Every run, a layout or a whole sign-off run, has one number, and the records use only that number. Run 13's layout was not kept, so it names no commit. Run 11 has no record. Run 14 is the first whole sign-off run of B, described in the B stepping's record. Partial runs of the sign-off command (``--only``) are named by their checks and commit, not numbered.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +136,28 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823
      - `B stepping <07_b_stepping.rst>`_
+   * - 18
+     - a93c4e7
+     - ``make signoff`` from an empty build: A and B routed, both whole sign-off runs SIGNOFF PASS
+     - +0.982 (B +0.983)
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 569,823
+     - `release sign-off <08_release.rst>`_
+   * - 19
+     - a93c4e7
+     - ``make release``: release bars of A and B on run 18's build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release sign-off <08_release.rst>`_
 
-The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command with ``--record``.
+The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18, written by the sign-off command with ``--record``.
 
 RTL freeze
 ----------
