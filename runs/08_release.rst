@@ -12,7 +12,12 @@ Run 18 is ``make signoff`` at commit a93c4e7, started with an empty ``build/`` a
 
 A's goals include the outline, ``die_area_um2`` at 1,872,573 against at most 1,872,600. ``runs/signoff.csv`` was written by both runs and holds the same values as before, since the layouts are the same as those of runs 16 and 17.
 
-Run 19 is ``make release`` on the same build, the release bars of both configurations (see below).
+Run 19 is ``make release`` on the same build (06:20 to 06:52), the release bars of both configurations::
+
+  SIGNOFF PASS clutha_htc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS clutha_htc_b: 31 passed; not applicable: rebuilt, levels, faults
+
+A release counts the testbench of the design description alone, so B's unit bench of the flag did not count, and the flag's order rule was judged by the top-level bench's ``apb`` run. The release runs judged the record against ``runs/signoff.csv`` and passed it. They ran DRC without the kit's extra rules (590 rules), which the sign-off command leaves out at a release of over 10,000 cells; run 18 ran all 862 rules on both layouts and found 0 markers.
 
 Worst paths
 -----------

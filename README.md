@@ -4,42 +4,55 @@ Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of 
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed A stepping of run 16, commit df9b4be. The north row holds banks 0 and 1, the hit stores and banks 2 and 3, the south row banks 4 to 7, and the logic fills the channel between them.
+The picture is the routed A stepping of run 16, commit df9b4be, whose layout run 18 rebuilt unchanged. The north row holds banks 0 and 1, the hit stores and banks 2 and 3, the south row banks 4 to 7, and the logic fills the channel between them.
 
 ## Targets and results
 
-Figures of A are from run 16 in `runs/index.rst`: the whole sign-off run of the layout of commit df9b4be (`SIGNOFF PASS`) and our own checks on the same database. Figures of B are from the ECO on that database (`runs/07_b_stepping.rst`).
+Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit a93c4e7, from an empty `build/`, with both whole sign-off runs and our own checks on the same databases (`runs/08_release.rst`). Figures of A unless B is named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| core clock at the slow corner (1.08 V, 125 C), 0.25 ns uncertainty, 5% OCV | 8.316 ns, slack >= 0 | setup slack +0.982 ns | sign-off, run 16 |
-| hold at the fast corner, 0.05 ns uncertainty | slack >= 0 | +0.089 ns | sign-off, run 16 |
-| APB clock, asynchronous | 40 ns | met in both modes | sign-off, run 16 |
-| modes | functional and scan shift at 25 MHz | both timed at slow, typical and fast corners (42 of 42 items) | sign-off, run 16 |
-| port budgets | hit 3.3 ns, cluster 3.7 ns, west 16 ns | constrained as stated, met | sign-off (sdc, slack), run 16 |
-| throughput | a 512-hit frame every 1,600 cycles, a hit every 2 | 1,551 cycles, 2 cycles | testbench `workload` run, run 16 |
-| cells | about 32,000 placed (estimate) | 33,445 placed, 26,867 synthesized, K = 4 | sign-off, run 16 |
-| outline | 4:1 | die 2736.96 x 684.18 um (1,872,573 um2), 4.000:1 | own check, run 16 |
-| starting utilization | 52% | 52.02% (74.62% counting the macros) | floorplan, run 16 |
-| final utilization | | 58.53% (78.07% counting the macros) | own check, run 16 |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | sign-off (routing), floorplan check |
-| static IR drop | 2% per rail | 0.115% (1.38 mV) at 63.8 mW, typical corner | sign-off, run 16 |
-| spare cells | 2 to 3% of cell area | 2.29% | own check, run 16 |
-| clock skew and insertion (our targets) | under 250 ps and 2.5 ns | 125 ps and 1.611 ns on `clk` | own check, run 16 |
-| DRC and LVS | clean | 0 markers with the extra rules, LVS clean | sign-off, run 16 |
-| slack kept for the B cut (review R5) | 4.5 ns | 7.305 ns | timing report, run 16 |
-| B gates per change | at most 30 spare gates | 22 (cut), 13 (flag) | ECO script |
-| B base layers | no difference from A below Metal1 | no difference in 10 layers | own XOR |
-| B netlist equal to the RTL with both changes | proved | proved | equivalence checker |
-| B sign-off | SIGNOFF PASS | SIGNOFF FAIL on mutants alone (25 of 30, 26 needed), 29 checks passed; listed in `signoff/pending` | sign-off of `clutha_htc_b` |
+| core clock at the slow corner (1.08 V, 125 C), 0.25 ns uncertainty, 5% OCV | 8.316 ns, slack >= 0 | setup slack +0.982 ns (B +0.983 ns) | sign-off, run 18 |
+| hold at the fast corner, 0.05 ns uncertainty | slack >= 0 | +0.089 ns (B +0.089 ns) | sign-off, run 18 |
+| APB clock, asynchronous | 40 ns | met in both modes | sign-off, run 18 |
+| modes | functional and scan shift at 25 MHz | both timed at slow, typical and fast corners (42 of 42 items) | sign-off, run 18 |
+| port budgets | hit 3.3 ns, cluster 3.7 ns, west 16 ns | constrained as stated, met | sign-off (sdc, slack), run 18 |
+| throughput | a 512-hit frame every 1,600 cycles, a hit every 2 | 1,551 cycles, 2 cycles | testbench `workload` run, run 18 |
+| cells | about 32,000 placed (estimate) | 33,445 placed, 26,867 synthesized, K = 4 | sign-off, run 18 |
+| outline | 4:1, die at most 1,872,600 um2 | die 2736.96 x 684.18 um (1,872,573 um2), 4.000:1 | sign-off goal and own check, run 18 |
+| starting utilization | 52% | 52.02% (74.62% counting the macros) | floorplan, run 18 |
+| final utilization | | 58.53% (78.07% counting the macros) | own check, run 18 |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | met | sign-off (routing, grid), run 18 |
+| static IR drop | 2% per rail | 0.115% (1.38 mV) at 63.8 mW, typical corner | sign-off, run 18 |
+| spare cells | 2 to 3% of cell area | 2.29% | own check, run 18 |
+| clock skew and insertion (our targets, slow corner) | under 250 ps and 2.5 ns | 125 ps and 1.611 ns on `clk` | own check, run 18 |
+| DRC and LVS | clean | 0 markers with the extra rules, LVS clean, A and B | sign-off, run 18 |
+| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.73% of lines, 99.59% of branches; mutants 27 of 30 and 16 of 20 (B 26 and 16) | sign-off, run 18 |
+| slack kept for the B cut (review R5) | 4.5 ns | 7.305 ns in A, 2.565 ns left in B | own check, run 18 |
+| B gates per change | at most 30 spare gates | 22 (cut), 13 (flag) | ECO script, run 18 |
+| B base layers | no difference from A below Metal1 | no difference in 10 layers; B changes Metal2 to Metal5 and Via1 to Via4 | own XOR, run 18 |
+| B abstract | equal to A's | equal | own LEF comparison, run 18 |
+| B netlist equal to the RTL with both changes | proved | proved | equivalence checker, run 18 |
+| B placement, clock tree, pins, outline | unchanged | 0 changes in 6 items | sign-off (frozen), run 18 |
 
 ## Status
 
-- **A stepping: signed off.** The whole sign-off run 16 gave `SIGNOFF PASS` (29 checks passed) on the layout of commit df9b4be, and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, the scan shift through all eight chains and the four-state reset simulation of the final netlist, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549), with the outline given in `runs/index.rst`.
-- **B stepping: not signed off.** The ECO meets its own targets (22 and 13 spare gates, no change below Metal1, placement, clock tree, pins and outline frozen, the netlist proved equal to the RTL with both changes), and its whole sign-off run 17 passed every check but mutants, which caught 25 of 30 against 26. The survivors and the reason why no test reaches them are in `runs/07_b_stepping.rst` and `signoff/pending`. Hand-off of B goes on from that database.
-- **Open items** in `signoff/pending`: B's mutant bar. The locked cell ceiling (64,000) is twice the estimate by intent; the placed count is given against the estimate of about 32,000 in the table above.
-- **Not checked:** metal density (the sign-off run leaves it out unless asked), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of the RTL check rest on random cycles, not on a proof. Surviving mutants of A's draw (clock-gate enables and handshake conditions) are listed with reasons in `runs/05_mutants.rst`. The testbench checks windows where the specification gives one (for example `hit_ready` rising within 4 cycles of the hand-over), not single cycles.
-- **CI** (`make ci`) passed on a clean clone with an empty HOME in about 7 minutes.
+- **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
+- **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
+- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings.
+- **Open items:** none. `signoff/pending` is empty and was removed.
+- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
+- **CI** (`make ci`) passed on a clean clone with an empty HOME (release section).
+
+## Release 1.0
+
+Release 1.0 gives the figures of run 18, `make signoff` at commit a93c4e7 from an empty `build/`. Later commits change only documents and records.
+
+- **A (`clutha_htc`)**: `SIGNOFF PASS` in run 18 (29 checks) and in run 19 with `--release` (30 checks, the record among them).
+- **B (`clutha_htc_b`)**: `SIGNOFF PASS` in run 18 (30 checks) and in run 19 with `--release` (31 checks).
+- The release runs read the top-level testbench alone; B's unit bench of the flag does not count there, and the flag's order rule is checked in the top-level bench's `apb` run. They ran DRC without the kit's extra rules, as the sign-off command does for a release of over 10,000 cells; run 18 ran them and found 0 markers.
+- **Hand-off views**: `make views` writes A's GDS, LEF, functional and shift Liberty at the slow, typical and fast corners, netlist, SPEF at the three corners and SDC by mode into `build/flow/views/`, and `make b-views` the same set of B into `build/eco/views/`. B's LEF equals A's. `doc/integration.rst` describes both.
+- **CI**: `make ci` passed on a clean clone of commit 32dabe1 with an empty HOME, 12 steps in 16.5 minutes while the release runs shared the machine (`ci: 12 passed, 0 failed`).
 
 ## Documents
 
@@ -57,12 +70,12 @@ Figures of A are from run 16 in `runs/index.rst`: the whole sign-off run of the 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, top `clutha_htc` |
-| `tb/`, `model/` | self-checking testbench, SRAM models, scan and four-state benches, reference model |
+| `tb/`, `model/` | self-checking testbench, SRAM models, scan, four-state and clock gate benches, reference model |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout flow, one Tcl script per stage, OpenROAD commands |
-| `scripts/` | the project's own checks (floorplan, flow, clocks, final figures) and the CI entry |
-| `eco/` | B stepping: RTL and testbench patches, gate mapping, base-layer XOR |
-| `signoff/` | sign-off configurations of A (`clutha_htc`) and B (`clutha_htc_b`), locked limits, open items |
+| `scripts/` | the project's own checks (floorplan, flow, clocks, final figures, views against routed timing, density) and the CI entry |
+| `eco/` | B stepping: RTL and testbench patches, gate mapping, base-layer and per-layer XOR, LEF comparison |
+| `signoff/` | sign-off configurations of A (`clutha_htc`) and B (`clutha_htc_b`), locked limits |
 | `tools/` | everything that names a particular tool |
 
 ## Use
@@ -71,11 +84,14 @@ The project needs the installed tools listed in `tools/README.rst`, the IHP SG13
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, then the layout through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off |
+| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench, the clock gate bench, then the layout through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off |
 | `make placed` | synthesis to a stitched global placement |
-| `make views` | the routed A design and its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | everything from a clean build to GDS, the whole sign-off run and the project's own checks |
-| `make b b-equiv b-xor b-signoff` | the B stepping ECO, its equivalence, base-layer XOR and sign-off |
+| `make views` | the routed A design and its hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC) in `build/flow/views/` |
+| `make b-views` | the same views of B, from B's routed database, in `build/eco/views/` |
+| `make signoff` | everything from a clean build to GDS, both whole sign-off runs with `--record`, and every own check of A and B |
+| `make release` | the release bars of A and B, after `make signoff` |
+| `make b b-equiv b-xor b-masks b-lef b-signoff` | the B stepping ECO, its equivalence, base-layer and per-layer XOR, LEF comparison and sign-off |
+| `make gating views-check density clock-corners` | the clock gate bench, views against routed timing, metal density, clock latency at every corner |
 | `make scan-shift xcheck` | scan shift through every chain and the four-state reset simulation |
 
 `build/` holds every result and is never committed. It can be a link to a cache folder.
