@@ -40,13 +40,13 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
 - **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings.
-- **Open items:** none. `signoff/pending` is empty and was removed.
+- **Open items:** none. Nothing was left to list, so `signoff/pending` was removed.
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
 - **CI** (`make ci`) passed on a clean clone with an empty HOME (release section).
 
 ## Release 1.0
 
-Release 1.0 gives the figures of run 18, `make signoff` at commit a93c4e7 from an empty `build/`. Later commits change only documents and records.
+Release 1.0 gives the figures of run 18, `make signoff` at commit a93c4e7 from an empty `build/`. Later commits change only documents, records and the report script `scripts/worst_paths.py`, none of which the build reads.
 
 - **A (`clutha_htc`)**: `SIGNOFF PASS` in run 18 (29 checks) and in run 19 with `--release` (30 checks, the record among them).
 - **B (`clutha_htc_b`)**: `SIGNOFF PASS` in run 18 (30 checks) and in run 19 with `--release` (31 checks).
