@@ -6,17 +6,36 @@ include tools/tools.mk
 include tools/sim.mk
 
 TOP := clutha_htc
-SYNTH_BUILD := build/synth
-BUILD := build/flow
-LOGS := $(BUILD)/logs
 SETTINGS := flow/settings.tcl
+
+# STEPPING
+# A is the default. The C stepping, the area-recovery respin of A's RTL, runs the same stages into a
+# folder of its own, with its settings read after A's (make STEPPING=c ...). B is an ECO on A (eco/).
+STEPPING ?= a
+ifeq ($(STEPPING),c)
+LEVEL := $(TOP)_c
+BUILD := build/flow_c
+SYNTH_BUILD := $(BUILD)/synth
+VIEWS_CHECK := $(BUILD)/views_check
+export FLOW_STEPPING_SETTINGS := flow/settings_c.tcl
+else ifeq ($(STEPPING),a)
+LEVEL := $(TOP)
+BUILD := build/flow
+SYNTH_BUILD := build/synth
+VIEWS_CHECK := build/views_check
+export FLOW_STEPPING_SETTINGS :=
+else
+$(error STEPPING is a or c, not $(STEPPING))
+endif
+LOGS := $(BUILD)/logs
+STAGE_SETTINGS := $(SETTINGS) $(FLOW_STEPPING_SETTINGS)
 SDC := $(wildcard constraints/*.sdc)
 
 DESIGN := design.json
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["$(1)"] or []))')
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(call design_key,files))
 RTL_INCLUDES := $(if $(wildcard $(DESIGN)),$(call design_key,inc))
-LIBERTY_SLOW := $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); source $(SETTINGS); puts $$liberty_slow' | tclsh)
+LIBERTY_SLOW := $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(FLOW_STEPPING_SETTINGS) "$(FLOW_STEPPING_SETTINGS)"; source $(SETTINGS); puts $$liberty_slow' | tclsh)
 
 export FLOW_BUILD := $(BUILD)
 export SYNTH_NETLIST := $(SYNTH_BUILD)/$(TOP).v
@@ -44,7 +63,7 @@ $(LOGS) $(SYNTH_BUILD):
 	mkdir -p $@
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(DESIGN) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(SETTINGS)))
+$(eval $(call stamp,synth,$(DESIGN) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(STAGE_SETTINGS)))
 $(SYNTH_NETLIST): $(BUILD)/synth.inputs | $(SYNTH_BUILD)
 	$(call synthesize,$(LOGS)/synth.log)
 
@@ -53,7 +72,7 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT STAGES
 # stage name, database read, script
 define stage
-$(eval $(call stamp,$(1),$(2) flow/$(1).tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,$(1),$(2) flow/$(1).tcl $(STAGE_SETTINGS) $(SDC)))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 	$$(call layout,flow/$(1).tcl,$(LOGS)/$(1).log)
 
@@ -67,7 +86,7 @@ $(eval $(call stage,spares,$(BUILD)/pdn.odb))
 $(eval $(call stage,place,$(BUILD)/spares.odb))
 
 # Stitching writes the placed database under its own name, with its DEF and netlist.
-$(eval $(call stamp,stitch,$(BUILD)/place.odb flow/stitch.tcl $(SETTINGS) $(SDC)))
+$(eval $(call stamp,stitch,$(BUILD)/place.odb flow/stitch.tcl $(STAGE_SETTINGS) $(SDC)))
 $(BUILD)/placed.odb: $(BUILD)/stitch.inputs
 	$(call layout,flow/stitch.tcl,$(LOGS)/stitch.log)
 $(BUILD)/placed.def $(BUILD)/placed.v: $(BUILD)/placed.odb
@@ -88,8 +107,8 @@ routed: $(BUILD)/final.odb
 # GDS
 # KLayout merges the routed DEF with the cells' and SRAMs' own layouts.
 PYTHON_EXE ?= python3
-setting = $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); source $(SETTINGS); puts [join $$$(1)]' | tclsh)
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(SETTINGS)
+setting = $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(FLOW_STEPPING_SETTINGS) "$(FLOW_STEPPING_SETTINGS)"; source $(SETTINGS); puts [join $$$(1)]' | tclsh)
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py $(STAGE_SETTINGS)
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@ $(call setting,layer_map) $(call setting,tech_lef) $(call setting,cell_lef) \
 	    "$(call setting,macro_lefs)" $(call setting,cell_gds) "$(call setting,macro_gds)" > $(LOGS)/gds.log 2>&1
 
@@ -218,7 +237,6 @@ power-sources: $(BUILD)/final.odb
 # timed in the mode that uses them: the functional view for the data and APB ports, the shift view for
 # the scan chains of both clocks. Their arcs must come within 5 ps of the routed times. scan_en is held
 # by case analysis in both modes, so it must have no timed path and no arc in either view.
-VIEWS_CHECK := build/views_check
 VIEW_TOLERANCE := 0.005
 SLOW_VIEW := $(VIEWS)/$(TOP)_slow_1p08V_125C.lib
 SLOW_SHIFT_VIEW := $(VIEWS)/$(TOP)_shift_slow_1p08V_125C.lib
@@ -283,7 +301,25 @@ signoff:
 	    $(MAKE) gating gating-catches views-check views-check-catches density || status=1; \
 	    $(MAKE) b b-views b-equiv b-xor b-xor-catches b-masks b-lef b-lef-catches b-gates-catches b-flag \
 	        b-timing || status=1; \
-	    $(MAKE) b-signoff || status=1; exit $$status
+	    $(MAKE) b-signoff || status=1; \
+	    $(MAKE) release-layouts release-layouts-catches || status=1; \
+	    $(MAKE) STEPPING=c c-signoff || status=1; exit $$status
+
+# C's leg of make signoff (make STEPPING=c c-signoff): a clean build of its own to GDS and views, the
+# whole sign-off run of clutha_htc_c, and C's own checks on its final layout and netlist. The clock gate
+# bench runs on the RTL, which C shares with A, and is repeated here as C's own.
+.PHONY: c-signoff
+c-signoff:
+	@[ "$(STEPPING)" = c ] || { echo "c-signoff: run as make STEPPING=c c-signoff"; exit 1; }
+	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb
+	$(MAKE) views
+	signoff run signoff/$(LEVEL).toml --record --out build/signoff_c; \
+	    status=$$?; $(MAKE) check-floorplan check-floorplan-catches || status=1; \
+	    $(MAKE) check-clock clock-corners check-final check-catches || status=1; \
+	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
+	    $(MAKE) scan-shift-catches NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
+	    $(MAKE) gating GATING_BUILD=$(BUILD)/gating || status=1; \
+	    $(MAKE) views-check views-check-catches density || status=1; exit $$status
 
 # RELEASE
 # The release bars of both steppings, each a whole run of its own, after make signoff has passed.
@@ -320,3 +356,29 @@ clean:
 
 # B STEPPING
 include eco/eco.mk
+
+# RELEASED LAYOUTS
+# A and B must rebuild to exactly the layouts of release 1.0: their final DEF and GDS against the digests
+# committed from the release build (a GDS without its dates).
+RELEASE_DIGESTS := runs/release_1.0.sha256
+RELEASE_CHECK := build/release_check
+.PHONY: release-layouts release-layouts-catches
+
+release-layouts: $(BUILD)/final.gds $(ECO)/b_final.gds
+	@[ "$(STEPPING)" = a ] || { echo "release-layouts: A's and B's layouts are checked with STEPPING=a"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_digest.py --check $(RELEASE_DIGESTS) $(BUILD)/final.def $(BUILD)/final.gds \
+	    $(ECO)/b_final.def $(ECO)/b_final.gds
+
+# The comparison must fail on A's DEF with one cell moved by a site and on B's GDS with one point moved.
+release-layouts-catches: $(BUILD)/final.gds $(ECO)/b_final.gds
+	mkdir -p $(RELEASE_CHECK)
+	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 480; done = 1 } { print }' \
+	    $(BUILD)/final.def > $(RELEASE_CHECK)/final.def
+	$(PYTHON_EXE) scripts/layout_digest.py --move $(ECO)/b_final.gds $(RELEASE_CHECK)/b_final.gds
+	! $(PYTHON_EXE) scripts/layout_digest.py --check $(RELEASE_DIGESTS) $(RELEASE_CHECK)/final.def \
+	    $(BUILD)/final.gds $(ECO)/b_final.def $(RELEASE_CHECK)/b_final.gds > $(RELEASE_CHECK)/catch.log 2>&1
+	cat $(RELEASE_CHECK)/catch.log
+	grep -q '^MISS final.def: ' $(RELEASE_CHECK)/catch.log
+	grep -q '^MISS b_final.gds: ' $(RELEASE_CHECK)/catch.log
+	grep -q '^ok   final.gds: ' $(RELEASE_CHECK)/catch.log
+	@echo "release-layouts-catches PASS: a moved cell and a moved point are told apart from the release"

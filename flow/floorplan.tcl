@@ -39,7 +39,13 @@ if {[llength $macros] != 10} {
 # The die is 4:1 and its core less the macros holds the cells at the starting utilization, so the die
 # height h solves (4h - 2 margin_x)(h - 2 margin_y) = cells / utilization + macros.
 # Rows round up, and the side margins then grow by a few microns to keep both targets, whole sites each.
-set core_target [expr {$cell_area / $utilization + $macro_area}]
+# A stepping that plans its outline from the final cell area (final_cell_budget, the cells after scan,
+# spares, repairs and the clock tree) sizes the core for that budget at its planned final utilization.
+if {[info exists final_cell_budget]} {
+    set core_target [expr {$final_cell_budget / $final_utilization_target + $macro_area}]
+} else {
+    set core_target [expr {$cell_area / $utilization + $macro_area}]
+}
 set a $aspect_ratio
 set b [expr {-2.0 * ($core_margin_x + $a * $core_margin_y)}]
 set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_target}]
@@ -61,6 +67,9 @@ set core_y2 [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
+if {[info exists die_area_limit] && $die_width * $die_height > $die_area_limit} {
+    error [format "die of %.0f um2 is over the limit of %.0f um2" [expr {$die_width * $die_height}] $die_area_limit]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
 puts [format "floorplan: starting utilization %.2f%% of the core less the macros, %.2f%% with them" \

@@ -9,7 +9,10 @@ source $rc_settings
 set_routing_layers -signal $route_layers
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# A stepping may also have the placer swell cells where its global routes crowd (place_routability).
+set place_options {}
+if {[info exists place_routability] && $place_routability} { lappend place_options -routability_driven }
+global_placement -timing_driven {*}$place_options -density $place_density -random_seed $place_seed
 
 # SPARES BESIDE THEIR TARGETS
 # Each focus group goes next to the registers it serves; the detailed placer settles it after stitching.

@@ -152,3 +152,10 @@ set final_utilization_limit 0.70   ;# highest final utilization, cells over the 
 set spare_share_range {0.02 0.03}
 set accumulate_margin 4.5          ;# slack kept at u_refit.accumulate_q for the distance cut, ns
 set source_inset 5.0               ;# supply feed point inside the end of a strap, um
+
+# STEPPING
+# A stepping that is laid out anew (C) reads its own settings after these and overrides what it changes;
+# a floorplan trial names a further file after the stepping's.
+if {[info exists ::env(FLOW_STEPPING_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_STEPPING_SETTINGS) { source $settings_file }
+}

@@ -116,6 +116,100 @@ foreach chain $stitched {
     incr index
 }
 
+# SHARED TIES AT THE SRAMS
+# With tie_group_size set, the SRAM inputs that the RTL ties (test and delay pins) share one tie cell per
+# tie_group_size neighbouring pins of a macro, placed below the pin halo, in place of the cell per pin
+# that the repair would give them. A pin counts as tied when buffers and inverters alone lead back to a
+# tie cell.
+# The new cells are kept from the repair by dont_touch, and buffers and inverters left without a load go.
+proc tie_source {net} {
+    # The constant behind a net through buffers and inverters, 0 or 1, or "" for none.
+    upvar #0 tie_low tie_low tie_high tie_high
+    set flip 0
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set name [[$driver getMaster] getName]
+        if {$name eq [lindex $tie_low 0]} { return $flip }
+        if {$name eq [lindex $tie_high 0]} { return [expr {1 - $flip}] }
+        if {[string match sg13g2_inv_* $name]} {
+            set flip [expr {1 - $flip}]
+        } elseif {![string match sg13g2_buf_* $name]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+if {[info exists tie_group_size]} {
+    set shared 0
+    set moved 0
+    set emptied {}
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set groups {}
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set value [tie_source [$iterm getNet]]
+            if {$value eq ""} continue
+            lassign [$iterm getAvgXY] found x y
+            dict lappend groups [lindex [expr {$value ? $tie_high : $tie_low} ] 0] [list $x $iterm]
+        }
+        set box [$macro getBBox]
+        set halo [expr {round(($macro_pin_halo + 1.0) * $dbu)}]
+        set y [expr {[$macro getOrient] eq "R0" ? [$box yMin] - $halo - round($row_height * $dbu) : [$box yMax] + $halo}]
+        dict for {master_name pins} $groups {
+            set master [[ord::get_db] findMaster $master_name]
+            set pins [lsort -integer -index 0 $pins]
+            for {set first 0} {$first < [llength $pins]} {incr first $tie_group_size} {
+                set chunk [lrange $pins $first [expr {$first + $tie_group_size - 1}]]
+                set name "tie_shared_${shared}"
+                set tie [odb::dbInst_create $block $master $name]
+                set net [odb::dbNet_create $block "${name}_net"]
+                [$tie getFirstOutput] connect $net
+                set x 0
+                foreach pin $chunk {
+                    lassign $pin at iterm
+                    lappend emptied [$iterm getNet]
+                    $iterm disconnect
+                    $iterm connect $net
+                    incr x $at
+                    incr moved
+                }
+                $tie setLocation [expr {$x / [llength $chunk]}] $y
+                $tie setPlacementStatus PLACED
+                $tie setDoNotTouch 1
+                incr shared
+            }
+        }
+    }
+    # Buffers and inverters that now drive nothing go, back towards the tie.
+    set removed 0
+    while {[llength $emptied]} {
+        set net [lindex $emptied 0]
+        set emptied [lrange $emptied 1 end]
+        if {[lsearch -exact [$block getNets] $net] < 0} continue
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || [$net getBTermCount] || $driver eq ""} continue
+        if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} continue
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} { lappend emptied $input }
+    }
+    puts "stitch: $moved tied SRAM pins on $shared shared tie cells of up to $tie_group_size pins,\
+        $removed buffers and inverters left without a load removed"
+}
+
 # SCAN ENABLE AND LEGAL PLACEMENT
 # scan_en is under case analysis in both modes, so its tree is built only when asked for by -case_ports.
 estimate_parasitics -placement

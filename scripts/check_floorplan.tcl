@@ -47,9 +47,21 @@ set ours [expr {$cell_area / ($core_area - $macro_area)}]
 set tools [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.2f%% of the core less the macros (specification), %.2f%% of the core (tool)" \
     [expr {100 * $ours}] [expr {100 * $tools}]]
-judge [expr {abs($ours - $utilization) <= $utilization_tolerance}] [format \
-    "starting utilization %.2f%% is within %.1f points of %.0f%%" [expr {100 * $ours}] \
-    [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+if {[info exists final_cell_budget]} {
+    # An outline drawn from the final cell area: the budget must fill the core less the macros to the
+    # planned final utilization, and the starting figure is what that leaves.
+    set planned [expr {$final_cell_budget / ($core_area - $macro_area)}]
+    judge [expr {abs($planned - $final_utilization_target) <= $utilization_tolerance}] [format \
+        "final cell budget of %.0f um2 fills %.2f%%, within %.1f points of the planned %.1f%%" \
+        $final_cell_budget [expr {100 * $planned}] [expr {100 * $utilization_tolerance}] \
+        [expr {100 * $final_utilization_target}]]
+    judge [expr {$ours < $place_density}] [format "placement density %.2f lies above the starting %.2f%%" \
+        $place_density [expr {100 * $ours}]]
+} else {
+    judge [expr {abs($ours - $utilization) <= $utilization_tolerance}] [format \
+        "starting utilization %.2f%% is within %.1f points of %.0f%%" [expr {100 * $ours}] \
+        [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+}
 ord::clear
 
 # LAYOUT
@@ -145,12 +157,21 @@ foreach inst [$block getInsts] {
 judge [expr {$intruders == 0}] "$intruders cells inside the macros' halos"
 
 # PINS
-set north_x1 [[$macro(hits0) getBBox] xMax]
-set north_x2 [[$macro(hits1) getBBox] xMin]
-set south_x1 [[$macro(bank5) getBBox] xMax]
-set south_x2 [[$macro(bank6) getBBox] xMin]
-set west_y1 [[$macro(bank4) getBBox] yMax]
-set west_y2 [[$macro(bank0) getBBox] yMin]
+# Each opening lies between the macros that flank it in its row; the west pins lie between the rows.
+proc flanks {row} {
+    set at [lsearch $row opening]
+    list [lindex $row [expr {$at - 1}]] [lindex $row [expr {$at + 1}]]
+}
+lassign [flanks $north_row] north_west north_east
+lassign [flanks $south_row] south_west south_east
+set north_x1 [[$macro($north_west) getBBox] xMax]
+set north_x2 [[$macro($north_east) getBBox] xMin]
+set south_x1 [[$macro($south_west) getBBox] xMax]
+set south_x2 [[$macro($south_east) getBBox] xMin]
+set west_y1 [tcl::mathfunc::max {*}[lmap name [lsearch -all -inline -not $south_row opening] {
+    [$macro($name) getBBox] yMax }]]
+set west_y2 [tcl::mathfunc::min {*}[lmap name [lsearch -all -inline -not $north_row opening] {
+    [$macro($name) getBBox] yMin }]]
 set misplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -168,8 +189,8 @@ foreach bterm [$block getBTerms] {
     }
     if {!$ok} { lappend misplaced $name }
 }
-judge [expr {![llength $misplaced]}] "pins by edge: hit_* north between the hit stores, clu_* south between\
-    the inner banks, the rest west between the rows ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+judge [expr {![llength $misplaced]}] "pins by edge: hit_* north between $north_west and $north_east, clu_* south\
+    between $south_west and $south_east, the rest west between the rows ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
 
 # LAYERS
 # Signals may use Metal1 to Metal5 only, the grid Metal1, Metal5 and TopMetal1, and nothing TopMetal2.
