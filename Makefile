@@ -164,6 +164,33 @@ timing-final: $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m4
 	$(call layout,flow/report_final.tcl,$(LOGS)/timing_final.log)
 	@grep -E '^(wns|tns|hold|hold_tns) ' $(LOGS)/timing_final.log
 
+# FLOORPLAN TRIALS
+# trial-report gives a placed layout's figures: cells, WNS at placement and after a global route with the
+# SRAM clocks' lead modelled, the router's use and overflow by layer before any repair, and a congestion
+# map; it then adds the flow's own global-route stage (after repairs) from its log. A's figures come from
+# make trial-report, a C trial's from make STEPPING=c c-trial TRIAL=flow/trials/NAME.tcl, which lays C
+# out in build/c_trial_NAME with the trial's settings read after C's.
+TRIAL_REPORT := $(BUILD)/trial
+.PHONY: trial-report c-trial
+trial-report: $(BUILD)/groute.odb
+	mkdir -p $(TRIAL_REPORT)
+	TRIAL_DIR=$(TRIAL_REPORT) $(call layout,scripts/trial_report.tcl,$(TRIAL_REPORT)/report.log)
+	$(PYTHON_EXE) scripts/congestion_map.py $(TRIAL_REPORT)/route.guide $(BUILD)/placed.def \
+	    $(TRIAL_REPORT)/congestion.png $$(awk '/^trial: channel/ { print $$3, $$5 }' $(TRIAL_REPORT)/report.log) \
+	    "$(call setting,route_adjustments)" > $(TRIAL_REPORT)/congestion.log
+	@grep -E '^trial: ' $(TRIAL_REPORT)/report.log
+	@awk '/GRT-0096/ { table = 1; next } table && /^(Metal|Total)/ { print "trial: placed, " $$0 } \
+	    table && /^Total/ { exit }' $(TRIAL_REPORT)/report.log
+	@cat $(TRIAL_REPORT)/congestion.log
+	@grep -E '^groute: func_(slow|fast)' $(LOGS)/groute.log | sed 's/^/trial: after repairs, /'
+	@awk '/GRT-0096/ { table = 1; next } table && /^(Metal|Total)/ { print "trial: after repairs, " $$0 } \
+	    table && /^Total/ { table = 0 }' $(LOGS)/groute.log | tail -6
+
+c-trial:
+	@[ -n "$(TRIAL)" ] && [ "$(STEPPING)" = c ] || { echo "c-trial: make STEPPING=c c-trial TRIAL=flow/trials/NAME.tcl"; exit 1; }
+	$(MAKE) STEPPING=c BUILD=build/c_trial_$(basename $(notdir $(TRIAL))) \
+	    FLOW_STEPPING_SETTINGS="flow/settings_c.tcl $(TRIAL)" trial-report
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
 	$(call layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \

@@ -253,7 +253,8 @@ foreach group $groups {
 # The builder does not balance the trees of the taps and gates against each other. Each tree root, a tap
 # buffer or a gate, moves up or down the trunk a level at a time while that brings its registers nearer
 # the taps' mean latency. The SRAM buffers then take the level that clocks them closest to clock_sram_lead
-# ahead of that mean. Both steps run twice, since every move changes the load on the trunk.
+# ahead of that mean. Both steps run twice, since every move changes the load on the trunk; a stepping
+# may ask for more passes (clock_balance_passes).
 proc move {input level x} {
     $input disconnect
     set net [nearest_net $level $x]
@@ -274,7 +275,8 @@ set level_of {}
 foreach root $roots { dict set level_of [lindex $root 0] $branch_level }
 estimate_parasitics -placement
 
-for {set pass 1} {$pass <= 2} {incr pass} {
+set passes [expr {[info exists clock_balance_passes] ? $clock_balance_passes : 2}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
     set register_latency 0.0
     foreach {net at} $taps {
         set register_latency [expr {$register_latency + [mean_latency $net]}]

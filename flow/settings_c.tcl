@@ -24,6 +24,12 @@ set south_row {bank3 bank4 bank5 opening bank6 bank7}
 # eight points over it.
 set place_density 0.73
 
+# CLOCK TREE
+# With the column in the middle, the first two passes leave the refit's and the peak finder's gates
+# 0.13 to 0.18 ns early (their trunk nets were full when they tried to move); a third pass evens them
+# out, and the register skew falls from 0.255 to 0.177 ns.
+set clock_balance_passes 3
+
 # SHARED TIES
 # The SRAMs' tied test and delay pins share a tie cell between eight neighbours, where A's repair gives
 # each of its 1,374 pins a cell of its own (about 10,000 um2 at the busy pin edges).
