@@ -356,7 +356,7 @@ release:
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/placed.def
 
 # CONTINUOUS INTEGRATION
 # Sources, testbench, coverage and mutants, then the layout through placement with its checks.

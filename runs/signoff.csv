@@ -29,3 +29,18 @@ clutha_htc_b,setup_slack_ns,0.982884
 clutha_htc_b,synth_cells,26819
 clutha_htc_b,timed_endpoints,21556
 clutha_htc_b,wire_length_um,1.85517e+06
+clutha_htc_c,bench_frame_cycles,1551
+clutha_htc_c,bench_hit_cycles,2
+clutha_htc_c,cell_area_um2,561967
+clutha_htc_c,core_area_um2,1.64233e+06
+clutha_htc_c,die_area_um2,1.67107e+06
+clutha_htc_c,excepted_endpoints,524
+clutha_htc_c,exceptions,11
+clutha_htc_c,hold_slack_ns,0.072434
+clutha_htc_c,max_delays_ns,8
+clutha_htc_c,period_ns,8.316
+clutha_htc_c,power_mw,63.1323
+clutha_htc_c,setup_slack_ns,0.692478
+clutha_htc_c,synth_cells,26867
+clutha_htc_c,timed_endpoints,21548
+clutha_htc_c,wire_length_um,1.6601e+06

@@ -18,7 +18,20 @@ step make gating
 step make gating-catches
 
 # LAYOUT THROUGH PLACEMENT
-# A step that depends on the placement fails with it.
+# A step that depends on the placement fails with it. The C stepping's leg runs beside A's, in its own
+# build folder; each of its steps is counted below, once A's are done.
+c_steps="placed check-flow check-floorplan check-floorplan-catches timing-place equiv early"
+mkdir -p build/ci_c
+(
+    for target in $c_steps; do
+        if make STEPPING=c "$target" > "build/ci_c/$target.log" 2>&1; then
+            echo "pass $target"
+        else
+            echo "fail $target"
+        fi
+    done
+) > build/ci_c/steps.log 2>&1 &
+c_leg=$!
 step make placed
 step make check-flow
 step make check-floorplan
@@ -26,6 +39,18 @@ step make check-floorplan-catches
 step make timing-place
 step make equiv
 step make early
+
+wait "$c_leg"
+for target in $c_steps; do
+    echo "== make STEPPING=c $target"
+    if grep -qx "pass $target" build/ci_c/steps.log; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        tail -n 20 "build/ci_c/$target.log"
+        echo "== failed: make STEPPING=c $target"
+    fi
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
