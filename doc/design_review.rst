@@ -72,3 +72,28 @@ The plan was reviewed before design work by reviewers who had only the statement
      - serious
      - The single snapshot is sent at the hand-over, with the cluster count from the copied list and the frame's other counts held until then.
      - Testbench runs ``workload`` and ``peaks``: counters read after frames, including a single frame followed by no input.
+   * - C1
+     - C stepping. At the largest die under the goal (169 rows, about 778,100 um2 outside the macros), A's scan-replaced cells start at 65.1% and A's final cell area ends at 73.2%, over A's own 70% ceiling. The cells may grow by about 38,200 um2 against A's 63,400, of which the spares take 10,700. A's placement density (0.60) lies below the new starting density.
+     - serious
+     - The outline is derived from the final cell area with an area budget by source against A. C sets its own ceiling from its global-route congestion, with the reason, and a placement density above the starting one.
+     - Run: the C stepping's record (area budget by source, floorplan trials); the floorplan check judges the budget's fill and the density; the final check holds C's 73% ceiling.
+   * - C2
+     - C stepping. Trials ranked on the placer's overflow, which read 0.0997, 0.0990 and 0.0986 in A's runs 5, 6 and 8 whatever the setting, and on ideal-clock WNS that leaves out the SRAM clocks' 0.44 to 0.54 ns lead, so the hit store read looks about 0.5 ns worse in every trial.
+     - serious
+     - Trials are judged on the global router's overflow by layer and a congestion map, and on WNS with the SRAM clock lead modelled, each against A's figure at the same stage.
+     - Run: ``make trial-report`` (A) and ``make STEPPING=c c-trial`` for each trial, in the C stepping's record.
+   * - C3
+     - C stepping. A and C read the same RTL; a change for C moves A's layout, and B's frozen start and base-layer XOR then refer to another A while the record check (2% a figure) still passes.
+     - serious
+     - The RTL is locked with the testbench. Digests of release 1.0's A and B final DEF and GDS are committed, and ``make signoff`` fails on a difference.
+     - Run: ``make release-layouts`` in ``make signoff``, and ``make release-layouts-catches``, which sees it fail on a moved cell and a moved point.
+   * - C4
+     - C stepping. ``make ci`` took 16.5 minutes at release 1.0; a serial C leg through placement adds about 8 to 10 minutes, past the 20-minute aim.
+     - minor
+     - C's CI leg runs beside A's in its own build folder, and the README gives the measured CI time.
+     - Run: ``make ci`` on a clean clone, its time in the README.
+   * - C5
+     - C stepping. C signed off by a separate run outside ``make signoff`` could come from a stale or edited build that no clean run reproduces.
+     - serious
+     - ``make signoff`` runs C as a third leg (``make STEPPING=c c-signoff``) with its own clean build folder.
+     - Run: one clean ``make signoff`` with SIGNOFF PASS for A, B and C (C stepping record).

@@ -207,3 +207,64 @@ B stepping
 B adds the distance cut and the saturation flag of the interface note, on spare cells of A's routed database. The logic that changes drives ``u_refit.accumulate_q`` (its D input), the refit's clock gate enable and ``u_regs.apb_prdata_q[0]``, and two spare flops in the register file become the snapshot-loaded stage and the flag, read as ``STATUS`` bit 0. The control bit is ``SPARE`` bits 7:0 (the cut, 0 keeps A's behaviour). The change uses 22 spare cells for the cut and 13 for the flag.
 
 The masks that B changes are Metal2 to Metal5 and Via1 to Via4 (``make b-masks``). Every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1 are the same as in A, which ``make b-xor`` checks below Metal1 and fails on.
+
+C stepping
+----------
+
+C is A's RTL on a smaller outline (release 1.1, ``make STEPPING=c views`` writes its views into ``build/flow_c/views/``: GDS, LEF, functional and shift Liberty at the slow, typical and fast corners, netlist, SPEF at the three corners and SDC by mode). Its ports, their budgets, modes, clocks, resets and test are A's; what differs is below. Figures are from run 21 (commit 803f34b) unless named; the C stepping's record has the rest.
+
+*Outline and pins.* The die is 2585.28 x 646.38 um (4:1, 1,671,073 um2), around a core of 2570.88 x 638.82 um. Each macro row holds five macros, and the two openings stand one above the other near the middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Place (um from the die's west edge, or south edge for the west pins)
+   * - ``hit_*`` (36)
+     - north
+     - Metal2
+     - 1438 to 1474, in the opening between ``hits1`` and ``bank1``
+   * - ``clu_*`` (67)
+     - south
+     - Metal2
+     - 1425 to 1583, in the opening between ``bank5`` and ``bank6``
+   * - clocks, resets, APB, ``scan_*``
+     - west
+     - Metal3
+     - 237 to 411, between the two macro rows
+
+The macros block Metal1 to Metal4 outside the openings, as in A. C's LEF is not A's: a chip that places C takes its own abstract and views.
+
+*Power.* The TopMetal1 straps keep A's width and pitch (2.2 um, VDD and VSS every 50.4 um) over the new width: 51 straps of each supply, which the chip joins at both ends from its TopMetal2 rails. The sign-off drop analysis feeds them at those 204 points (``make STEPPING=c power-sources``). The static drop was 0.127% (1.53 mV) at 63.1 mW, typical corner, with the workload run's activity: about 6% of the 2% limit.
+
+*Clocks.* The tree follows A's plan on the narrower channel, with a third pass of root balancing. ``make STEPPING=c check-clock clock-corners`` at commit 803f34b, every register clock pin, without OCV derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (ns)
+     - ``clk`` skew (ns)
+     - SRAM clock lead (ns)
+     - ``pclk`` insertion (ns)
+   * - slow
+     - 1.477 to 1.655
+     - 0.177
+     - 0.376 to 0.611
+     - 0.404 to 0.422
+   * - typical
+     - 0.932 to 1.039
+     - 0.107
+     - 0.236 to 0.383
+     - 0.251 to 0.262
+   * - fast
+     - 0.625 to 0.695
+     - 0.070
+     - 0.158 to 0.253
+     - 0.164 to 0.172
+
+*Views.* ``make STEPPING=c views-check`` read C's slow-corner views back against its routed layout and found every row within 5 ps; its runs on bad views failed as they must. The timing views are written one corner a session, as A's.
+
+*B on C.* C keeps the spares beside the refit's accumulate enable and the register file, and 7.306 ns of slack at ``u_refit.accumulate_q`` (at least 4.5 ns), so the B changes could be made on C as they were on A. No B stepping of C was laid out.

@@ -151,6 +151,45 @@ The macros' area is 8 x 402.61 x 219.77 + 2 x 416.64 x 191.34 = 867,293 um2. Wit
 - The register file, the crossings and the reset synchronizers sit at the west end by their pins.
 - The vote fan-out (8 buses of 22 bits) and the 128-bit gather run along the channel on Metal3 and over the macros on Metal5, with a register stage near the middle of each wing.
 
+C stepping
+~~~~~~~~~~
+
+The C stepping lays A's RTL out again on a 4:1 die of at most 1,685,000 um2, at least 10% below A's 1,872,573 um2, the outline goal of the C stepping's sign-off limits. Everything else is A's: clocks, modes, port budgets and edges, layers, grid, IR bar, spares and test. Its settings stand in ``flow/settings_c.tcl``; its trials and runs are in the C stepping's record.
+
+*Outline from the final cell area.* A's core was sized on the scan-replaced cells (506,394 um2) at 52%, and the cells grew by 63,429 um2 to 569,823 um2 at the end of the flow. C sizes its core on the final cell area: a budget of 562,000 um2 at a planned final utilization of 72.5%, which gives 169 rows, a core of 2,570.88 x 638.82 um and a die of 2,585.28 x 646.38 um (1,671,073 um2). The starting utilization follows from it: 65.34%. The budget by source is A's final area less what C removes:
+
+- tie cells, 9,986 um2 in A: one cell for each of the 1,374 SRAM test and delay pins that the RTL ties, placed at the busy pin edges. C shares one tie cell between eight neighbouring pins (2,344 um2), which the kit's fanout limit of 8 allows;
+- the clock tree, 14,940 um2 in A, shrinks with the die (13,804 um2);
+- spares (12,782 um2, the required 2 to 3%), repair buffers for the fanout, slew and timing limits (about 29,000 um2), hold buffers and port buffers stay: they serve limits that C keeps. No constraint is loosened.
+
+The placement density (0.73) lies above the starting utilization. The placer counts the pin halos as taken, finds the least feasible density at about 0.74 to 0.78, and spreads the cells evenly at that.
+
+*Ceiling.* A's 70% ceiling on final utilization is a routability guard of A's flow. C's global route already crowds the central column's corner at its final 72.5% (C stepping record), so C's ceiling is 73%, half a point over the plan.
+
+*Macro rows.* A's north row (four banks, both hit stores and the hit pin window, about 2,444 um with its gaps) does not fit a core about 2,571 um wide with room for the pins, and the channel falls from 237 um to 199 um. C puts five macros in each row: three banks and both hit stores in the north, five banks in the south. The free width of each row (about 470 to 500 um) becomes one opening, and the two openings stand one above the other near the middle of the die, so that the data flow runs down one column:
+
+- hits enter from the north pins into the ingress and the two hit stores, which stand side by side west of the pins;
+- the vote fan-out leaves the column east and west along the channel to the eight banks, four in each wing;
+- the 128-bit gather comes back along the channel into the peak finder in the column;
+- the refit reads the previous frame's hit store next door, in the column, and the output leaves through the south pins under it.
+
+Two other arrangements were tried and judged at placement and global route against A's figures at the same stages: the openings a diagonal apart (hit stores flanking the hit pins west of the middle, cluster pins east of it) and both openings aligned west of the middle. The central column gave the best slack at placement and the least global-route overflow. The overflow left (15 tracks, on edges that keep free tracks) sits at the east corner of ``hits1``, where the column meets the channel and carries the traffic to the west wing; it is an open item.
+
+::
+
+  west                                                                              east
+  +----------------------------------------------------------------------------------+
+  |[ bank0 ][ hits0 ][ hits1 ]  hit pins  [ bank1 ][ bank2 ]    R0, pins down         |
+  | regs, cdc  bank0,3,4,5 logic |  ingress, vote,   | bank1,2,6,7 logic              |
+  | west pins                    |  peak finder,     |                                |
+  |                              |  refit, output    |                                |
+  |[ bank3 ][ bank4 ][ bank5 ]    cluster pins     [ bank6 ][ bank7 ]   MX            |
+  +----------------------------------------------------------------------------------+
+
+- Macros, halos, pin layers and the west pins follow A's rules. The hit pins sit in the north opening between ``hits1`` and ``bank1``, the cluster pins in the south opening between ``bank5`` and ``bank6``.
+- The grid, the TopMetal1 feed points at both ends of each strap, the spare grid and the clock trunk follow the new outline from A's scripts. The spares' focus groups still sit beside the refit's accumulate enable and the register file, and the slack at ``u_refit.accumulate_q`` is checked against 4.5 ns as in A, so the B stepping stays possible on C.
+- The clock tree balances its roots in three passes, not two: with the column in the middle, the refit's and the peak finder's gates were left 0.13 to 0.18 ns early after two.
+
 Clocking
 --------
 

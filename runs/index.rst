@@ -156,8 +156,40 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 
      - 
      - `release sign-off <08_release.rst>`_
+   * - 20
+     - d32d015
+     - C: whole sign-off run, first; failed only the record, which had no C row yet
+     - +0.724
+     - 0
+     - +0.077
+     - 26
+     - 0
+     - 562,183
+     - `C stepping <09_c_stepping.rst>`_
+   * - 21
+     - 803f34b
+     - C: whole sign-off run with ``--record``, SIGNOFF PASS
+     - +0.692
+     - 0
+     - +0.072
+     - 15
+     - 0
+     - 561,967
+     - `C stepping <09_c_stepping.rst>`_
+   * - 22
+     - b541c3d
+     - ``make signoff`` with A, B and C from an empty ``build/``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `C stepping <09_c_stepping.rst>`_
 
-The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18, written by the sign-off command with ``--record``.
+C's floorplan trials are layouts to global route, recorded in the C stepping's record by trial name, not numbered.
+
+The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``.
 
 RTL freeze
 ----------

@@ -6,6 +6,10 @@ Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of 
 
 The picture is the routed A stepping of run 16, commit df9b4be, whose layout run 18 rebuilt unchanged. The north row holds banks 0 and 1, the hit stores and banks 2 and 3, the south row banks 4 to 7, and the logic fills the channel between them.
 
+![Routed layout of the C stepping](doc/layout_c.png)
+
+The second picture is the routed C stepping of run 21, commit 803f34b: A's RTL on a die 10.8% smaller. Each row holds five macros (north: bank 0, both hit stores, banks 1 and 2; south: banks 3 to 7), and the two openings stand one above the other near the middle, where the ingress, peak finder, refit and output share one column between the hit pins and the cluster pins.
+
 ## Targets and results
 
 Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit a93c4e7, from an empty `build/`, with both whole sign-off runs and our own checks on the same databases (`runs/08_release.rst`). Figures of A unless B is named.
@@ -37,10 +41,12 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 
 ## Status
 
+- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts.
+
 - **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
 - **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings.
-- **Open items:** none. Nothing was left to list, so `signoff/pending` was removed.
+- **Open items of A and B:** none.
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
 - **CI** (`make ci`) passed on a clean clone with an empty HOME (release section).
 
@@ -54,6 +60,31 @@ Release 1.0 gives the figures of run 18, `make signoff` at commit a93c4e7 from a
 - **Hand-off views**: `make views` writes A's GDS, LEF, functional and shift Liberty at the slow, typical and fast corners, netlist, SPEF at the three corners and SDC by mode into `build/flow/views/`, and `make b-views` the same set of B into `build/eco/views/`. B's LEF equals A's. `doc/integration.rst` describes both.
 - **CI**: `make ci` passed on a clean clone of commit 32dabe1 with an empty HOME, 12 steps in 16.5 minutes while the release runs shared the machine (`ci: 12 passed, 0 failed`).
 
+## Release 1.1: the C stepping
+
+C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port budgets, layers, grid, spares and test on a 4:1 die of at most 1,685,000 um2. Its settings are `flow/settings_c.tcl`, its build `build/flow_c` (`make STEPPING=c ...`), its record `runs/09_c_stepping.rst`, and its plan the specification's Floorplan section (C stepping).
+
+| Target | Required | C | A (run 18) | Source |
+|---|---|---|---|---|
+| die | 4:1, at most 1,685,000 um2 | 2585.28 x 646.38 um, 1,671,073 um2, 4.000:1 | 1,872,573 um2 | sign-off goal and own check, run 21 |
+| setup, slow corner | slack >= 0 | +0.692 ns | +0.982 ns | sign-off, run 21 |
+| hold, fast corner | slack >= 0 | +0.072 ns | +0.089 ns | sign-off, run 21 |
+| cells | | 32,519 placed, 561,967 um2 | 33,445, 569,823 um2 | sign-off, run 21 |
+| starting / final utilization | C's own ceiling 73% | 65.34% / 72.51% | 52.02% / 58.53% | own checks, commit 803f34b |
+| static IR drop | 2% per rail | 0.127% (1.53 mV) at 63.1 mW | 0.115% at 63.8 mW | sign-off, run 21 |
+| spares | 2 to 3% | 2.33% | 2.29% | own check, commit 803f34b |
+| clock skew and insertion, slow | under 250 ps and 2.5 ns | 177 ps and 1.655 ns | 125 ps and 1.611 ns | own check, commit 803f34b |
+| slack kept for the B cut | 4.5 ns | 7.306 ns | 7.305 ns | own check, commit 803f34b |
+| global-route overflow | 0 | 15 tracks, all on edges with free tracks (open) | 0 | router, commit 803f34b |
+| DRC with extra rules, LVS | clean | 0 markers, LVS clean, router violations 0 | clean | sign-off, run 21 |
+| throughput | 1,600 and 2 cycles | 1,551 and 2 | 1,551 and 2 | testbench, run 21 |
+
+- **Verdict:** run 21, a whole `signoff run signoff/clutha_htc_c.toml --record` at commit 803f34b on C's build, gave `SIGNOFF PASS clutha_htc_c` (29 checks passed, the outline goal met). Run 22, `make signoff` with C as its third leg, is recorded in `runs/09_c_stepping.rst`.
+- **Own checks of C** at commit 803f34b: floorplan (budget, density, outline, macros, pins, scan chains, spares), skew and insertion, final utilization under C's 73% ceiling, spares, B cut slack, scan shift through all eight chains and the four-state reset run of C's final netlist, the views against routed timing with their runs on bad views.
+- **Area:** the outline comes from the final cell area (562,000 um2 at 72.5%), with a budget by source against A; C shares the SRAMs' tie cells (9,986 to 2,344 um2) and its tree is smaller. The die could shrink by a few rows more before the macro rows bind, but the channel already crowds at the central column's corner; the goal was met with 13,927 um2 to spare.
+- **Open item:** zero global-route overflow. Three arrangements and four cause trials left 15 tracks at the east corner of the hit store `hits1`, where the column meets the 199 um channel (`signoff/pending`). The detailed route is clean.
+- **Views:** `make STEPPING=c views` writes C's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_c/views/`; `doc/integration.rst` has a C section.
+
 ## Documents
 
 | Document | Contents |
@@ -62,7 +93,7 @@ Release 1.0 gives the figures of run 18, `make signoff` at commit a93c4e7 from a
 | [doc/interface.rst](doc/interface.rst) | ports, registers and every behaviour seen at them |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and covering tests |
 | [doc/integration.rst](doc/integration.rst) | views, outline, power feed, clocks, resets and test for chip integration |
-| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something |
+| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Layout of the repository
@@ -72,10 +103,10 @@ Release 1.0 gives the figures of run 18, `make signoff` at commit a93c4e7 from a
 | `rtl/` | SystemVerilog RTL, top `clutha_htc` |
 | `tb/`, `model/` | self-checking testbench, SRAM models, scan, four-state and clock gate benches, reference model |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | layout flow, one Tcl script per stage, OpenROAD commands |
+| `flow/` | layout flow, one Tcl script per stage, OpenROAD commands; `settings_c.tcl` and `trials/` for the C stepping |
 | `scripts/` | the project's own checks (floorplan, flow, clocks, final figures, views against routed timing, density) and the CI entry |
 | `eco/` | B stepping: RTL and testbench patches, gate mapping, base-layer and per-layer XOR, LEF comparison |
-| `signoff/` | sign-off configurations of A (`clutha_htc`) and B (`clutha_htc_b`), locked limits |
+| `signoff/` | sign-off configurations of A (`clutha_htc`), B (`clutha_htc_b`) and C (`clutha_htc_c`), locked limits, open items (`pending`) |
 | `tools/` | everything that names a particular tool |
 
 ## Use
@@ -84,11 +115,14 @@ The project needs the installed tools listed in `tools/README.rst`, the IHP SG13
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench, the clock gate bench, then the layout through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off |
+| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench, the clock gate bench, then the layout of A and, beside it, of C through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off |
 | `make placed` | synthesis to a stitched global placement |
 | `make views` | the routed A design and its hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make b-views` | the same views of B, from B's routed database, in `build/eco/views/` |
-| `make signoff` | everything from a clean build to GDS, both whole sign-off runs with `--record`, and every own check of A and B |
+| `make signoff` | everything from a clean build to GDS, the whole sign-off runs of A, B and C with `--record`, every own check of the three, and the comparison of A's and B's layouts with release 1.0 |
+| `make STEPPING=c views` | the routed C design and its views in `build/flow_c/views/`; any other target with `STEPPING=c` runs on C |
+| `make STEPPING=c c-trial TRIAL=flow/trials/NAME.tcl`, `make trial-report` | a C floorplan trial, or A's figures, at placement and global route |
+| `make release-layouts` | A's and B's final DEF and GDS against release 1.0's digests |
 | `make release` | the release bars of A and B, after `make signoff` |
 | `make b b-equiv b-xor b-masks b-lef b-signoff` | the B stepping ECO, its equivalence, base-layer and per-layer XOR, LEF comparison and sign-off |
 | `make gating views-check density clock-corners` | the clock gate bench, views against routed timing, metal density, clock latency at every corner |
