@@ -223,6 +223,15 @@ Whole runs
      - whole run with ``--record`` on the chosen floorplan
      - SIGNOFF PASS clutha_htc_c, 29 checks passed, outline goal met
 
+   * - 22
+     - b541c3d
+     - ``make signoff`` from an empty ``build/``: A, B, the release layout comparison, then C's leg
+     - A: SIGNOFF PASS clutha_htc (29 checks); B: SIGNOFF PASS clutha_htc_b (30 checks); A's and B's final DEF and GDS equal to release 1.0's digests, and the comparison failed on the moved cell and point as it must; C: SIGNOFF ERROR, since the sign-off command refuses a row of ``signoff/pending`` under C's name that names none of its checks. C's own checks all passed, and C's final DEF equals run 21's.
+   * - 23
+     - 3a67d62
+     - C's whole sign-off run with ``--record`` on run 22's C build, the pending row keyed as the project's own
+     - see the README's release 1.1 section
+
 Figures of run 21 (``build/signoff_c_try``), slow corner unless named:
 
 - SIGNOFF PASS clutha_htc_c: 29 passed; not applicable: frozen, rebuilt, levels, faults, record.

@@ -178,7 +178,17 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - `C stepping <09_c_stepping.rst>`_
    * - 22
      - b541c3d
-     - ``make signoff`` with A, B and C from an empty ``build/``
+     - ``make signoff`` of A, B and C from an empty ``build/``: A and B SIGNOFF PASS, their layouts equal to release 1.0; C's run stopped at SIGNOFF ERROR on a pending row's key, C's own checks passed
+     - +0.982 (A)
+     - 0
+     - +0.089 (A)
+     - 0 (A), 15 (C)
+     - 0
+     - 569,823 (A), 561,967 (C)
+     - `C stepping <09_c_stepping.rst>`_
+   * - 23
+     - 3a67d62
+     - C: whole sign-off run with ``--record`` on run 22's C build, after the pending row's key was mended
      - 
      - 
      - 
