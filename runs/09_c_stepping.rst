@@ -230,7 +230,7 @@ Whole runs
    * - 23
      - 3a67d62
      - C's whole sign-off run with ``--record`` on run 22's C build, the pending row keyed as the project's own
-     - see the README's release 1.1 section
+     - SIGNOFF PASS clutha_htc_c, 29 checks passed, outline goal met
 
 Figures of run 21 (``build/signoff_c_try``), slow corner unless named:
 

@@ -80,7 +80,7 @@ C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port bud
 | throughput | 1,600 and 2 cycles | 1,551 and 2 | 1,551 and 2 | testbench, run 21 |
 
 - **Verdict:** run 21, a whole `signoff run signoff/clutha_htc_c.toml --record` at commit 803f34b on C's build, gave `SIGNOFF PASS clutha_htc_c` (29 checks passed, the outline goal met).
-- **One clean `make signoff` (run 22, commit b541c3d, empty `build/`):** `SIGNOFF PASS` for `clutha_htc` (29 checks) and `clutha_htc_b` (30 checks); A's and B's final DEF and GDS equal to release 1.0's digests; C's leg rebuilt C to the same final DEF as run 21 and passed all its own checks, but its sign-off run stopped at `SIGNOFF ERROR`, because `signoff/pending` keyed the open global-route item under C's name, which the command refuses for a key that names none of its checks. The key was mended (commit 3a67d62), and run 23 is C's whole sign-off run on run 22's build. **Not yet done:** one clean `make signoff` that signs off all three levels in one go; it is owed.
+- **One clean `make signoff` (run 22, commit b541c3d, empty `build/`):** `SIGNOFF PASS` for `clutha_htc` (29 checks) and `clutha_htc_b` (30 checks); A's and B's final DEF and GDS equal to release 1.0's digests; C's leg rebuilt C to the same final DEF as run 21 and passed all its own checks, but its sign-off run stopped at `SIGNOFF ERROR`, because `signoff/pending` keyed the open global-route item under C's name, which the command refuses for a key that names none of its checks. The key was mended (commit 3a67d62), and run 23, C's whole sign-off run with `--record` on run 22's build, gave `SIGNOFF PASS clutha_htc_c` (29 checks, outline goal met). **Not yet done:** one clean `make signoff` that signs off all three levels in one go; it is owed.
 - **Own checks of C** at commit 803f34b: floorplan (budget, density, outline, macros, pins, scan chains, spares), skew and insertion, final utilization under C's 73% ceiling, spares, B cut slack, scan shift through all eight chains and the four-state reset run of C's final netlist, the views against routed timing with their runs on bad views.
 - **Area:** the outline comes from the final cell area (562,000 um2 at 72.5%), with a budget by source against A; C shares the SRAMs' tie cells (9,986 to 2,344 um2) and its tree is smaller. The die could shrink by a few rows more before the macro rows bind, but the channel already crowds at the central column's corner; the goal was met with 13,927 um2 to spare.
 - **Open item:** zero global-route overflow. Three arrangements and four cause trials left 15 tracks at the east corner of the hit store `hits1`, where the column meets the 199 um channel (`signoff/pending`). The detailed route is clean.
