@@ -13,13 +13,7 @@ foreach {layer adjustment} $route_adjustments {
 
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops on any overflow that is left, and the stage fails with it.
-# A stepping may give the router more rounds against overflow (route_congestion_iterations), which also
-# keeps it from ending early on an overflow that leaves free tracks.
-set route_options {}
-if {[info exists route_congestion_iterations]} {
-    lappend route_options -congestion_iterations $route_congestion_iterations
-}
-global_route -congestion_report_file $build/logs/groute_congestion.rpt -verbose {*}$route_options
+global_route -congestion_report_file $build/logs/groute_congestion.rpt -verbose
 
 # REPAIRS ON THE ROUTES
 # Capacitance and slew keep a margin, because sign-off reads the wires 12% heavier at the slow corner.
