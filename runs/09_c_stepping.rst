@@ -1,7 +1,7 @@
 C stepping: area recovery on a smaller 4:1 outline
 ==================================================
 
-The C stepping is A's RTL, byte for byte, with A's clocks, modes, port budgets, layers, grid, spares and test, on a 4:1 die under the goal of 1,685,000 um2 (``clutha_htc_c``). Its settings are ``flow/settings_c.tcl``, read after A's; its build folder is ``build/flow_c`` (``make STEPPING=c ...``). The plan and its reasons are in the specification (Clutha-HTC specification, Floorplan, C stepping). A and B are unchanged: ``make release-layouts`` compares their rebuilt final DEF and GDS with the digests of release 1.0 (``runs/release_1.0.sha256``), and ``make release-layouts-catches`` shows the comparison failing on a cell moved by one site and on one GDS point moved by one unit. The scripts that C shares with A (floorplan, placement, stitching, clock tree, global route) take C's changes only from settings that A does not set, and a rebuild of A with them (the tree's pass setting aside, which A leaves at two) gave the released digests before commit d32d015; ``make signoff`` checks it on every run.
+The C stepping is A's RTL, byte for byte, with A's clocks, modes, port budgets, layers, grid, spares and test, on a 4:1 die under the goal of 1,685,000 um2 (``clutha_htc_c``). Its settings are ``flow/settings_c.tcl``, read after A's; its build folder is ``build/flow_c`` (``make STEPPING=c ...``). The plan and its reasons are in the specification (Clutha-HTC specification, Floorplan, C stepping). A and B are unchanged: ``make release-layouts`` compares their rebuilt final DEF and GDS with the digests of release 1.0 (``runs/release_1.0.sha256``), and ``make release-layouts-catches`` shows the comparison failing on a cell moved by one site and on one GDS point moved by one unit. The scripts that C shares with A (floorplan, placement, stitching, clock tree) take C's changes only from settings that A does not set, and a rebuild of A with them (the tree's pass setting aside, which A leaves at two) gave the released digests before commit d32d015; ``make signoff`` checks it on every run.
 
 Area budget by source
 ---------------------
@@ -231,6 +231,12 @@ Whole runs
      - 3a67d62
      - C's whole sign-off run with ``--record`` on run 22's C build, the pending row keyed as the project's own
      - SIGNOFF PASS clutha_htc_c, 29 checks passed, outline goal met
+   * - 24
+     - 98e0a6d
+     - ``make signoff`` from an empty ``build/``: A, B, the release layout comparison, then C's leg; 84 minutes, exit 0
+     - A: SIGNOFF PASS clutha_htc (29 checks); B: SIGNOFF PASS clutha_htc_b (30 checks); A's and B's final DEF and GDS equal to release 1.0's digests, and the comparison failed on the moved cell and point as it must; C: SIGNOFF PASS clutha_htc_c (29 checks, outline goal met). Every own check of A, B and C passed, each with its run on a bad input. C's final DEF equals run 21's (SHA-256 d5f1f3b8...), and the sign-off command's ``--record`` left C's row of ``runs/signoff.csv`` unchanged.
+
+Run 24 is the one clean ``make signoff`` that signs off all three levels in one pass. It rebuilt C's layout unchanged, so the figures below, read from run 21's reports, are run 24's as well; the own checks' figures were read again from run 24's log and are the same.
 
 Figures of run 21 (``build/signoff_c_try``), slow corner unless named:
 
@@ -239,6 +245,7 @@ Figures of run 21 (``build/signoff_c_try``), slow corner unless named:
 - Setup +0.692 ns (func, slow), hold +0.072 ns (func, fast); shift +6.609 and +0.098 ns.
 - Power 63.13 mW, IR drop 0.127% (1.53 mV) with the chip's feed points at both ends of each TopMetal1 strap.
 - DRC with the kit's extra rules: 0; LVS clean; router violations 0; wire length 1,660,097 um.
+- RTL check of the final netlist: 238 of 15,696 compare points rest on 20,000 random cycles rather than a proof (A: 235 of 15,696), as in runs 23 and 24. Read from the command's list of undecided registers in run 24: 38 bits of the peak finder's ranking, 64 of the vote's source addresses and 136 of the refit's registers.
 - Own checks at commit 803f34b: die 4.000:1; starting utilization 65.34%; final 72.51% (ceiling 73%); spares 2.33% of the other cells, 43 groups over all quarters; skew 0.177 ns and insertion 1.655 ns (slow); slack at ``u_refit.accumulate_q`` 7.306 ns (at least 4.5 for B); scan shift through all eight chains of the final netlist and the four-state reset run pass; the views agree with the routed layout within 5 ps on every row.
 
 Worst paths of run 21

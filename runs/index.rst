@@ -196,10 +196,20 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 
      - 
      - `C stepping <09_c_stepping.rst>`_
+   * - 24
+     - 98e0a6d
+     - ``make signoff`` of A, B and C from an empty ``build/``: SIGNOFF PASS for all three, A's and B's layouts equal to release 1.0, every own check passed
+     - +0.982 (A), +0.692 (C)
+     - 0
+     - +0.089 (A), +0.072 (C)
+     - 0 (A), 15 (C)
+     - 0
+     - 569,823 (A), 561,967 (C)
+     - `C stepping <09_c_stepping.rst>`_
 
 C's floorplan trials are layouts to global route, recorded in the C stepping's record by trial name, not numbered.
 
-The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``.
+The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``; runs 22 and 24 wrote it again with the same values.
 
 RTL freeze
 ----------
