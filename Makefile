@@ -349,10 +349,12 @@ c-signoff:
 	    $(MAKE) views-check views-check-catches density || status=1; exit $$status
 
 # RELEASE
-# The release bars of both steppings, each a whole run of its own, after make signoff has passed.
+# The release bars of the three steppings, each a whole run of its own, one after the other, after make
+# signoff has passed on the same build folder (A and B of release 1.0, C of release 1.1).
 release:
 	signoff run signoff/$(TOP).toml --release --out build/release_a; status=$$?; \
-	    signoff run signoff/$(TOP)_b.toml --release --out build/release_b || status=1; exit $$status
+	    signoff run signoff/$(TOP)_b.toml --release --out build/release_b || status=1; \
+	    signoff run signoff/$(TOP)_c.toml --release --out build/release_c || status=1; exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb
