@@ -346,7 +346,8 @@ c-signoff:
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) scan-shift-catches NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) gating GATING_BUILD=$(BUILD)/gating || status=1; \
-	    $(MAKE) views-check views-check-catches density || status=1; exit $$status
+	    $(MAKE) views-check views-check-catches density || status=1; \
+	    $(MAKE) c-release-layout c-release-layout-catches || status=1; exit $$status
 
 # RELEASE
 # The release bars of the three steppings, each a whole run of its own, one after the other, after make
@@ -411,3 +412,24 @@ release-layouts-catches: $(BUILD)/final.gds $(ECO)/b_final.gds
 	grep -q '^MISS b_final.gds: ' $(RELEASE_CHECK)/catch.log
 	grep -q '^ok   final.gds: ' $(RELEASE_CHECK)/catch.log
 	@echo "release-layouts-catches PASS: a moved cell and a moved point are told apart from the release"
+
+# C must rebuild to exactly the layout of release 1.1, checked the same way against its own digests.
+C_RELEASE_DIGESTS := runs/release_1.1.sha256
+.PHONY: c-release-layout c-release-layout-catches
+c-release-layout: $(BUILD)/final.gds
+	@[ "$(STEPPING)" = c ] || { echo "c-release-layout: run as make STEPPING=c c-release-layout"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_digest.py --check $(C_RELEASE_DIGESTS) $(BUILD)/final.def $(BUILD)/final.gds
+
+# The comparison must fail on C's DEF with one cell moved by a site and on its GDS with one point moved.
+c-release-layout-catches: $(BUILD)/final.gds
+	@[ "$(STEPPING)" = c ] || { echo "c-release-layout-catches: run as make STEPPING=c c-release-layout-catches"; exit 1; }
+	mkdir -p $(BUILD)/release_check
+	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 480; done = 1 } { print }' \
+	    $(BUILD)/final.def > $(BUILD)/release_check/final.def
+	$(PYTHON_EXE) scripts/layout_digest.py --move $(BUILD)/final.gds $(BUILD)/release_check/final.gds
+	! $(PYTHON_EXE) scripts/layout_digest.py --check $(C_RELEASE_DIGESTS) $(BUILD)/release_check/final.def \
+	    $(BUILD)/release_check/final.gds > $(BUILD)/release_check/catch.log 2>&1
+	cat $(BUILD)/release_check/catch.log
+	grep -q '^MISS final.def: ' $(BUILD)/release_check/catch.log
+	grep -q '^MISS final.gds: ' $(BUILD)/release_check/catch.log
+	@echo "c-release-layout-catches PASS: a moved cell and a moved point are told apart from release 1.1"
