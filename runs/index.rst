@@ -206,6 +206,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823 (A), 561,967 (C)
      - `C stepping <09_c_stepping.rst>`_
+   * - 25
+     - 8737631
+     - ``make release`` on run 24's build: SIGNOFF PASS with ``--release`` for A (30 checks), B (31) and C (30), DRC without the extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `C stepping <09_c_stepping.rst>`_
 
 C's floorplan trials are layouts to global route, recorded in the C stepping's record by trial name, not numbered.
 
