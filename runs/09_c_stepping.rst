@@ -1,7 +1,7 @@
 C stepping: area recovery on a smaller 4:1 outline
 ==================================================
 
-The C stepping is A's RTL, byte for byte, with A's clocks, modes, port budgets, layers, grid, spares and test, on a 4:1 die under the goal of 1,685,000 um2 (``clutha_htc_c``). Its settings are ``flow/settings_c.tcl``, read after A's; its build folder is ``build/flow_c`` (``make STEPPING=c ...``). The plan and its reasons are in the specification (Clutha-HTC specification, Floorplan, C stepping). A and B are unchanged: ``make release-layouts`` compares their rebuilt final DEF and GDS with the digests of release 1.0 (``runs/release_1.0.sha256``), and ``make release-layouts-catches`` shows the comparison failing on a cell moved by one site and on one GDS point moved by one unit. The scripts that C shares with A (floorplan, placement, stitching, clock tree) take C's changes only from settings that A does not set, and a rebuild of A with them (the tree's pass setting aside, which A leaves at two) gave the released digests before commit d32d015; ``make signoff`` checks it on every run. C's own layout is held the same way from release 1.1 on: ``runs/release_1.1.sha256`` holds the digests of its final DEF and GDS, which runs 21, 22 and 24 rebuilt identically, and C's leg of ``make signoff`` compares its rebuild with them (``make STEPPING=c c-release-layout``) and shows the comparison failing on a moved cell and a moved point (``c-release-layout-catches``). Both targets came after run 24, at commit c713194, and were run on run 24's build: 0 misses, and the catch run missed both files as it must; no whole ``make signoff`` has run them yet.
+The C stepping is A's RTL, byte for byte, with A's clocks, modes, port budgets, layers, grid, spares and test, on a 4:1 die under the goal of 1,685,000 um2 (``clutha_htc_c``). Its settings are ``flow/settings_c.tcl``, read after A's; its build folder is ``build/flow_c`` (``make STEPPING=c ...``). The plan and its reasons are in the specification (Clutha-HTC specification, Floorplan, C stepping). A and B are unchanged: ``make release-layouts`` compares their rebuilt final DEF and GDS with the digests of release 1.0 (``runs/release_1.0.sha256``), and ``make release-layouts-catches`` shows the comparison failing on a cell moved by one site and on one GDS point moved by one unit. The scripts that C shares with A (floorplan, placement, stitching, clock tree) take C's changes only from settings that A does not set, and a rebuild of A with them (the tree's pass setting aside, which A leaves at two) gave the released digests before commit d32d015; ``make signoff`` checks it on every run. C's own layout is held the same way from release 1.1 on: ``runs/release_1.1.sha256`` holds the digests of its final DEF and GDS, which runs 21, 22 and 24 rebuilt identically, and C's leg of ``make signoff`` compares its rebuild with them (``make STEPPING=c c-release-layout``) and shows the comparison failing on a moved cell and a moved point (``c-release-layout-catches``). Both targets came after run 24, at commit c713194; run 26 ran them in a whole ``make signoff``: 0 misses, and the catch run missed both files as it must.
 
 Area budget by source
 ---------------------
@@ -239,6 +239,10 @@ Whole runs
      - 8737631
      - ``make release`` on run 24's build: the release bars of A, B and C, one whole run after another
      - SIGNOFF PASS clutha_htc (30 checks), clutha_htc_b (31), clutha_htc_c (30, the record among them); DRC without the kit's extra rules, which the command leaves out of a release of over 10,000 cells
+   * - 26
+     - 9efaf86
+     - ``make signoff`` from an empty ``build/``, C's leg now with the comparison against release 1.1's digests; 82 minutes, exit 0
+     - SIGNOFF PASS clutha_htc (29 checks), clutha_htc_b (30), clutha_htc_c (29, outline goal met); A's and B's layouts equal to release 1.0's digests and C's to release 1.1's, each comparison seen failing on a moved cell and point; every own check passed with the same figures as run 24
 
 Run 24 is the one clean ``make signoff`` that signs off all three levels in one pass. It rebuilt C's layout unchanged, so the figures below, read from run 21's reports, are run 24's as well; the own checks' figures were read again from run 24's log and are the same.
 

@@ -216,6 +216,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 
      - `C stepping <09_c_stepping.rst>`_
+   * - 26
+     - 9efaf86
+     - ``make signoff`` of A, B and C from an empty ``build/``: SIGNOFF PASS for all three, A's and B's layouts equal to release 1.0 and C's to release 1.1
+     - +0.982 (A), +0.692 (C)
+     - 0
+     - +0.089 (A), +0.072 (C)
+     - 0 (A), 15 (C)
+     - 0
+     - 569,823 (A), 561,967 (C)
+     - `C stepping <09_c_stepping.rst>`_
 
 C's floorplan trials are layouts to global route, recorded in the C stepping's record by trial name, not numbered.
 

@@ -48,7 +48,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks).
 - **Open items of A and B:** none.
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
-- **CI** (`make ci`) passed on a clean clone of commit 98e0a6d with an empty HOME: `ci: 19 passed, 0 failed` in 16.9 minutes, with C's leg through placement beside A's, while `make signoff` (run 24) shared the machine. Later commits change documents and records only.
+- **CI** (`make ci`) passed on a clean clone of commit 9efaf86 with an empty HOME: `ci: 19 passed, 0 failed` in 15.6 minutes, with C's leg through placement beside A's, while `make signoff` (run 26) shared the machine. Later commits change documents and records only.
 
 ## Release 1.0
 
@@ -81,13 +81,14 @@ C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port bud
 
 - **Verdict:** run 24, `make signoff` at commit 98e0a6d from an empty `build/` (84 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (29 checks), `clutha_htc_b` (30 checks) and `clutha_htc_c` (29 checks, the outline goal met) in one pass, with A's and B's final DEF and GDS equal to release 1.0's digests and every own check of the three passing. It rebuilt C's final DEF unchanged from run 21 (commit 803f34b), whose reports give the figures in the table; the own checks read the same figures again in run 24.
 - **Release bar:** run 25, `make release` at commit 8737631 on run 24's build, gave `SIGNOFF PASS clutha_htc_c` with `--release` (30 checks, the record among them), beside A (30) and B (31). As for release 1.0, the release runs ran DRC without the kit's extra rules, which the sign-off command leaves out of a release of over 10,000 cells; run 24 ran them on all three layouts with 0 markers.
+- **Repeated:** run 26, `make signoff` at commit 9efaf86 from an empty `build/` (82 minutes, exit 0), gave the same three verdicts and the same figures, with C's layout now compared with release 1.1's digests too (0 misses).
 - **Earlier runs:** run 21 (commit 803f34b) was C's first `SIGNOFF PASS`. Run 22 (commit b541c3d), the first clean `make signoff` with C's leg, passed A and B but stopped C's sign-off run at `SIGNOFF ERROR`: `signoff/pending` keyed the open global-route item under C's name, which the command refuses for a key that names none of its checks. The key was mended (commit 3a67d62) and run 23 passed C on run 22's build.
 - **RTL check of C:** 238 of 15,696 compare points rest on 20,000 random cycles, not on a proof (A: 235), in the peak finder's ranking, the vote's source addresses and the refit's registers (run 24).
 - **Own checks of C** at commit 803f34b, repeated in run 24 at commit 98e0a6d: floorplan (budget, density, outline, macros, pins, scan chains, spares), skew and insertion, final utilization under C's 73% ceiling, spares, B cut slack, scan shift through all eight chains and the four-state reset run of C's final netlist, the views against routed timing with their runs on bad views.
 - **Area:** the outline comes from the final cell area (562,000 um2 at 72.5%), with a budget by source against A; C shares the SRAMs' tie cells (9,986 to 2,344 um2) and its tree is smaller. The die could shrink by a few rows more before the macro rows bind, but the channel already crowds at the central column's corner; the goal was met with 13,927 um2 to spare.
 - **Open item:** zero global-route overflow. Three arrangements and four cause trials left 15 tracks at the east corner of the hit store `hits1`, where the column meets the 199 um channel (`signoff/pending`). The detailed route is clean.
-- **CI:** 19 steps, C's leg among them, in 16.9 minutes on a clean clone of commit 98e0a6d (Status).
-- **Released layout:** `runs/release_1.1.sha256` holds the digests of C's final DEF and GDS (GDS without its dates), which runs 21, 22 and 24 rebuilt identically; C's leg of `make signoff` compares its rebuild with them and shows the comparison failing on a cell moved by a site and a GDS point moved by a unit. The comparison came after run 24 (commit c713194); on run 24's build it found 0 misses and its catch run failed on both files as it must, but no whole `make signoff` has run it yet.
+- **CI:** 19 steps, C's leg among them, in 15.6 minutes on a clean clone of commit 9efaf86 (Status).
+- **Released layout:** `runs/release_1.1.sha256` holds the digests of C's final DEF and GDS (GDS without its dates), which runs 21, 22 and 24 rebuilt identically; C's leg of `make signoff` compares its rebuild with them and shows the comparison failing on a cell moved by a site and a GDS point moved by a unit. The comparison came after run 24 (commit c713194); run 26, `make signoff` at commit 9efaf86 from an empty `build/`, ran it with 0 misses, and its catch run failed on both files as it must.
 - **Views:** `make STEPPING=c views` writes C's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_c/views/`; `doc/integration.rst` has a C section.
 
 ## Documents
