@@ -41,7 +41,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 
 ## Status
 
-- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts.
+- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts, and C to release 1.1's.
 
 - **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
