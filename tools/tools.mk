@@ -30,3 +30,8 @@ prove_equivalence = rm -rf $(2) && mkdir -p $(2)/in && \
     sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(LIBERTY_SLOW)))|" tools/eqcheck.yaml \
         > $(2)/job.yaml && \
     cd $(2) && $(EQUIV) --config job.yaml > $(abspath $(4))/equivalence.log 2>&1
+
+# The same proof where a difference must be found: it passes only when the checker ends with a
+# counterexample (exit 1 and its verdict), not on a proof and not on a search that found no answer (2).
+refute_equivalence = ( $(call prove_equivalence,$(1),$(2),$(3),$(4)) ); test $$? -eq 1 && \
+    grep -q 'Verdict: NOT-EQUIVALENT' $(4)/equivalence.log
