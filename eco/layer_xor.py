@@ -5,8 +5,10 @@ import xml.etree.ElementTree as xml
 import klayout.db as db
 
 # ARGUMENTS
-# layer_xor.py A.gds B.gds TECH_LEF LAYER_MAP LAYER_PROPERTIES
+# layer_xor.py BASE.gds CHANGED.gds TECH_LEF LAYER_MAP LAYER_PROPERTIES [BASE_NAME CHANGED_NAME]; the
+# names default to A and B.
 a_file, b_file, tech_lef, map_file, properties_file = sys.argv[1:6]
+a_name, b_name = sys.argv[6:8] if len(sys.argv) >= 8 else ("A", "B")
 
 # LAYER NAMES
 # The kit's layer properties name each layer and purpose.
@@ -64,7 +66,8 @@ def region(layout, pair):
 
 dbu = a_layout.dbu
 masks = {}
-print(f"{'layer':8} {'name':22} {'part':6} {'A shapes':>9} {'B shapes':>9} {'XOR area um2':>13}  result")
+base_masks = set()
+print(f"{'layer':8} {'name':22} {'part':6} {a_name + ' shapes':>9} {b_name + ' shapes':>9} {'XOR area um2':>13}  result")
 for pair in sorted(pairs):
     a_region = region(a_layout, pair)
     b_region = region(b_layout, pair)
@@ -77,9 +80,19 @@ for pair in sorted(pairs):
     if pair[1] in mask_purposes:
         layer = names.get((pair[0], 0), str(pair[0])).split(".")[0]
         masks[layer] = masks.get(layer, False) or result == "differ"
+        if part == "base" and result == "differ":
+            base_masks.add(layer)
 
 # MASKS
 changed = sorted(layer for layer, differ in masks.items() if differ)
 kept = sorted(layer for layer, differ in masks.items() if not differ)
-print(f"layers that differ, the masks that B needs ({len(changed)}): {' '.join(changed) or 'none'}")
+print(f"layers that differ, the masks that {b_name} needs ({len(changed)}): {' '.join(changed) or 'none'}")
 print(f"layers that are the same ({len(kept)}): {' '.join(kept) or 'none'}")
+
+# VERDICT
+# A metal-only change needs new masks on wiring layers alone, and at least one of them.
+for layer in sorted(base_masks):
+    print(f"MISS {layer} is a layer below Metal1 and differs")
+if not changed:
+    print("MISS no layer differs, so the second GDS holds no change")
+sys.exit(1 if base_masks or not changed else 0)

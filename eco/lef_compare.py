@@ -3,8 +3,9 @@ import re
 import sys
 
 # ARGUMENTS
-# lef_compare.py A.lef B.lef
+# lef_compare.py BASE.lef CHANGED.lef [BASE_NAME CHANGED_NAME]; the names default to A and B.
 a_file, b_file = sys.argv[1:3]
+a_name, b_name = sys.argv[3:5] if len(sys.argv) >= 5 else ("A", "B")
 
 
 # LEF LINES
@@ -39,7 +40,7 @@ except OSError as error:
     sys.exit(f"MISS {error}")
 
 misses = 0
-for label, lines in (("A", a_lines), ("B", b_lines)):
+for label, lines in ((a_name, a_lines), (b_name, b_lines)):
     if not count(lines, r"^MACRO [^:]+: MACRO ") or not count(lines, r"^PIN [^:]+: PIN "):
         misses += 1
         print(f"MISS {label}'s LEF holds no macro or no pin")
@@ -53,17 +54,17 @@ for operation, a_start, a_end, b_start, b_end in matcher.get_opcodes():
     misses += 1
     if shown < 20:
         for line in a_lines[a_start:a_end][:3]:
-            print(f"MISS only in A  {line}")
+            print(f"MISS only in {a_name}  {line}")
         for line in b_lines[b_start:b_end][:3]:
-            print(f"MISS only in B  {line}")
+            print(f"MISS only in {b_name}  {line}")
         shown += 1
 
 # SUMMARY
-print(f"lef: A {len(a_lines)} lines, {count(a_lines, r'^PIN [^:]+: PIN ')} pins, "
+print(f"lef: {a_name} {len(a_lines)} lines, {count(a_lines, r'^PIN [^:]+: PIN ')} pins, "
       f"{count(a_lines, r'^PIN [^:]+: RECT ')} pin shapes, {count(a_lines, r'^OBS: RECT ')} obstruction shapes")
-print(f"lef: B {len(b_lines)} lines, {count(b_lines, r'^PIN [^:]+: PIN ')} pins, "
+print(f"lef: {b_name} {len(b_lines)} lines, {count(b_lines, r'^PIN [^:]+: PIN ')} pins, "
       f"{count(b_lines, r'^PIN [^:]+: RECT ')} pin shapes, {count(b_lines, r'^OBS: RECT ')} obstruction shapes")
-print(f"lef: comments left out, {len(a_comments)} in A and {len(b_comments)} in B, "
+print(f"lef: comments left out, {len(a_comments)} in {a_name} and {len(b_comments)} in {b_name}, "
       f"{'equal' if a_comments == b_comments else 'different'}")
 print(f"lef: {'the abstracts are equal' if not misses else f'{misses} differences'}")
 sys.exit(1 if misses else 0)

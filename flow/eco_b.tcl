@@ -5,9 +5,16 @@ if {[info exists ::env(ECO_SPARE_LIMIT)]} { set b_stepping_limit $::env(ECO_SPAR
 set build $::env(FLOW_BUILD)
 set eco_build $::env(ECO_BUILD)
 
+# STEPPINGS
+# The script lays the B change on a base stepping's routed database: B on A, D on C. The base comes
+# from FLOW_BUILD, and ECO_NAME names the files written (b_final or d_final). With ECO_ROUTE at 0 the
+# change is wired on the base's placed database, without routing, for the early sign-off run.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "b"}]
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
+
 # DATABASE
-set ::clock_tree_built 1
-set database $build/final.odb
+set ::clock_tree_built $eco_route
+set database [expr {$eco_route ? "$build/final.odb" : "$build/placed.odb"}]
 source flow/scenes.tcl
 
 set block [ord::get_db_block]
@@ -181,7 +188,7 @@ proc touch {net} {
 }
 
 # The global router follows every net that changes from here on.
-global_route -start_incremental
+if {$eco_route} { global_route -start_incremental }
 
 # Spares are held from the repair steps; they are freed while they are wired and held again after.
 foreach inst [dict values $chosen] { $inst setDoNotTouch 0 }
@@ -225,10 +232,30 @@ foreach {change signal kind pins} $b_stepping_gates {
 
 foreach inst [dict values $chosen] { $inst setDoNotTouch 1 }
 
+# UNROUTED
+# On the placed database the change is written as it stands, for the early sign-off run.
+if {!$eco_route} {
+    write_db $eco_build/${eco_name}_placed.odb
+    write_def $eco_build/${eco_name}_placed.def
+    write_verilog -remove_cells $fill_cells $eco_build/${eco_name}_placed.v
+    exit 0
+}
+
+# WIRE LENGTH
+# The touched nets' wire in the base, to set against what the detailed router lays for them.
+proc wire_length {nets} {
+    set length 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { incr length [[$net getWire] getLength] }
+    }
+    return $length
+}
+set base_length [wire_length [dict values $touched]]
+
 # ROUTING
 # Only the touched nets lose their wires; the global route gives them guides and the detailed router
-# routes them among the wires that stay.
-global_route -end_incremental
+# routes them among the wires that stay. The incremental global route prints its congestion by layer.
+global_route -end_incremental -verbose
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -237,9 +264,16 @@ lassign [split $route_layers -] bottom_layer top_layer
 detailed_route -output_drc $eco_build/logs/droute_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 if {[file size $eco_build/logs/droute_drc.rpt] > 0} { error "eco: the router left violations" }
+puts "eco: router violations 0"
+set listing [open $eco_build/logs/touched_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] \n]
+close $listing
+puts [format "eco: wire of the touched nets %.1f um in the base, %.1f um after, %+.1f um" \
+    [expr {$base_length / double($dbu)}] [expr {[wire_length [dict values $touched]] / double($dbu)}] \
+    [expr {([wire_length [dict values $touched]] - $base_length) / double($dbu)}]]
 check_antennas
 
 # SAVE
-write_db $eco_build/b_final.odb
-write_def $eco_build/b_final.def
-write_verilog -remove_cells $fill_cells $eco_build/b_final.v
+write_db $eco_build/${eco_name}_final.odb
+write_def $eco_build/${eco_name}_final.def
+write_verilog -remove_cells $fill_cells $eco_build/${eco_name}_final.v
