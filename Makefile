@@ -10,7 +10,8 @@ SETTINGS := flow/settings.tcl
 
 # STEPPING
 # A is the default. The C stepping, the area-recovery respin of A's RTL, runs the same stages into a
-# folder of its own, with its settings read after A's (make STEPPING=c ...). B is an ECO on A (eco/).
+# folder of its own, with its settings read after A's (make STEPPING=c ...). B is the B change laid on
+# A's routed database, D the same change on C's (eco/: make b ..., make STEPPING=c d ...).
 STEPPING ?= a
 ifeq ($(STEPPING),c)
 LEVEL := $(TOP)_c
@@ -18,6 +19,8 @@ BUILD := build/flow_c
 SYNTH_BUILD := $(BUILD)/synth
 VIEWS_CHECK := $(BUILD)/views_check
 export FLOW_STEPPING_SETTINGS := flow/settings_c.tcl
+# Written by c-release-layout when C's rebuild matches release 1.1; D's change waits for it.
+C_RELEASE_STAMP = $(BUILD)/release_1.1.match
 else ifeq ($(STEPPING),a)
 LEVEL := $(TOP)
 BUILD := build/flow
@@ -238,7 +241,9 @@ check-final: $(BUILD)/final.odb $(FINAL_SPEF)
 	    status=$$?; grep -E '^(MISS|ok|note|utilization|fill|check_)' $(LOGS)/check_final.log; exit $$status
 
 # Each final check must fail on a layout that breaks it: one clock tap with a hundred times its wire
-# capacitance, and a DEF with a wider die, fill taken for decap cells and no spares.
+# capacitance, a DEF with a wider die, fill taken for decap cells and no spares, and constraints whose
+# clock period, cut from 8.316 to 5.7 ns, leaves the accumulate enable between the old bar of 4.5 ns
+# and the distance cut's bar.
 check-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 	awk -f scripts/scale_net.awk -v net=clk_tap_0_net -v factor=100 $(FINAL_SPEF) > $(BUILD)/slow_tap.spef
 	! CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/slow_tap.spef \
@@ -253,6 +258,12 @@ check-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 	grep '^MISS final utilization' $(LOGS)/check_final_catch.log
 	grep '^MISS [0-9]* decap cells' $(LOGS)/check_final_catch.log
 	grep '^MISS spares hold' $(LOGS)/check_final_catch.log
+	mkdir -p $(BUILD)/short_clock
+	sed 's/-period 8.316/-period 5.7/' constraints/clutha_htc.func.sdc > $(BUILD)/short_clock/clutha_htc.func.sdc
+	cp constraints/clutha_htc.common.sdc $(BUILD)/short_clock/
+	! CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(FINAL_SPEF) CHECK_SDC=$(BUILD)/short_clock/clutha_htc.func.sdc \
+	    $(call layout,scripts/check_final.tcl,$(LOGS)/check_final_margin.log)
+	grep -E '^MISS slack at u_refit.accumulate_q is 4\.[5-9][0-9]* ns' $(LOGS)/check_final_margin.log
 
 # The supply feed points of the sign-off configuration, for the current outline.
 power-sources: $(BUILD)/final.odb
@@ -326,11 +337,14 @@ signoff:
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches || status=1; \
 	    $(MAKE) gating gating-catches views-check views-check-catches density || status=1; \
-	    $(MAKE) b b-views b-equiv b-xor b-xor-catches b-masks b-lef b-lef-catches b-gates-catches b-flag \
-	        b-timing || status=1; \
+	    $(MAKE) b b-views b-equiv b-equiv-catches b-xor b-xor-catches b-masks b-masks-catches b-lef b-lef-catches \
+	        b-gates-catches b-flag b-timing b-timing-catches || status=1; \
+	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
+	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) b-signoff || status=1; \
 	    $(MAKE) release-layouts release-layouts-catches || status=1; \
-	    $(MAKE) STEPPING=c c-signoff || status=1; exit $$status
+	    $(MAKE) STEPPING=c c-signoff || status=1; \
+	    $(MAKE) STEPPING=c d-leg || status=1; exit $$status
 
 # C's leg of make signoff (make STEPPING=c c-signoff): a clean build of its own to GDS and views, the
 # whole sign-off run of clutha_htc_c, and C's own checks on its final layout and netlist. The clock gate
@@ -338,7 +352,7 @@ signoff:
 .PHONY: c-signoff
 c-signoff:
 	@[ "$(STEPPING)" = c ] || { echo "c-signoff: run as make STEPPING=c c-signoff"; exit 1; }
-	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb
+	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb $(C_RELEASE_STAMP)
 	$(MAKE) views
 	signoff run signoff/$(LEVEL).toml --record --out build/signoff_c; \
 	    status=$$?; $(MAKE) check-floorplan check-floorplan-catches || status=1; \
@@ -349,13 +363,29 @@ c-signoff:
 	    $(MAKE) views-check views-check-catches density || status=1; \
 	    $(MAKE) c-release-layout c-release-layout-catches || status=1; exit $$status
 
+# D's leg of make signoff (make STEPPING=c d-leg): the B change on the routed C of C's leg, in a folder of
+# its own, only once C matched release 1.1; D's own checks, scan shift and the four-state run on its
+# netlist, its whole sign-off run, and its layout against release 1.2.
+.PHONY: d-leg
+d-leg:
+	@[ "$(STEPPING)" = c ] || { echo "d-leg: run as make STEPPING=c d-leg"; exit 1; }
+	rm -rf $(ECO)
+	$(MAKE) d-refuses-moved-c; status=$$?; \
+	    $(MAKE) d d-views d-equiv d-equiv-catches d-xor d-xor-catches d-masks d-masks-catches d-lef d-lef-catches \
+	        d-gates-catches d-flag d-timing d-timing-catches || status=1; \
+	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
+	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
+	    $(MAKE) d-signoff || status=1; \
+	    $(MAKE) d-release-layout d-release-layout-catches || status=1; exit $$status
+
 # RELEASE
-# The release bars of the three steppings, each a whole run of its own, one after the other, after make
-# signoff has passed on the same build folder (A and B of release 1.0, C of release 1.1).
+# The release bars of the four steppings, each a whole run of its own, one after the other, after make
+# signoff has passed on the same build folder (A and B of release 1.0, C of release 1.1, D of release 1.2).
 release:
 	signoff run signoff/$(TOP).toml --release --out build/release_a; status=$$?; \
 	    signoff run signoff/$(TOP)_b.toml --release --out build/release_b || status=1; \
-	    signoff run signoff/$(TOP)_c.toml --release --out build/release_c || status=1; exit $$status
+	    signoff run signoff/$(TOP)_c.toml --release --out build/release_c || status=1; \
+	    signoff run signoff/$(TOP)_d.toml --release --out build/release_d || status=1; exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb
@@ -413,12 +443,22 @@ release-layouts-catches: $(BUILD)/final.gds $(ECO)/b_final.gds
 	grep -q '^ok   final.gds: ' $(RELEASE_CHECK)/catch.log
 	@echo "release-layouts-catches PASS: a moved cell and a moved point are told apart from the release"
 
-# C must rebuild to exactly the layout of release 1.1, checked the same way against its own digests.
+# C must rebuild to exactly the layout of release 1.1, checked the same way against its own digests. On
+# a pass the check writes a stamp with the digests of the files that it read, which D's change needs.
 C_RELEASE_DIGESTS := runs/release_1.1.sha256
-.PHONY: c-release-layout c-release-layout-catches
+.PHONY: c-release-layout c-release-layout-catches d-refuses-moved-c
+c_release_check = rm -f $(C_RELEASE_STAMP) && \
+    $(PYTHON_EXE) scripts/layout_digest.py --check $(C_RELEASE_DIGESTS) $(BUILD)/final.def $(BUILD)/final.gds && \
+    sha256sum $(BUILD)/final.def $(BUILD)/final.gds > $(C_RELEASE_STAMP)
+
 c-release-layout: $(BUILD)/final.gds
 	@[ "$(STEPPING)" = c ] || { echo "c-release-layout: run as make STEPPING=c c-release-layout"; exit 1; }
-	$(PYTHON_EXE) scripts/layout_digest.py --check $(C_RELEASE_DIGESTS) $(BUILD)/final.def $(BUILD)/final.gds
+	$(c_release_check)
+
+ifeq ($(STEPPING),c)
+$(C_RELEASE_STAMP): $(BUILD)/final.gds
+	$(c_release_check)
+endif
 
 # The comparison must fail on C's DEF with one cell moved by a site and on its GDS with one point moved.
 c-release-layout-catches: $(BUILD)/final.gds
@@ -433,3 +473,43 @@ c-release-layout-catches: $(BUILD)/final.gds
 	grep -q '^MISS final.def: ' $(BUILD)/release_check/catch.log
 	grep -q '^MISS final.gds: ' $(BUILD)/release_check/catch.log
 	@echo "c-release-layout-catches PASS: a moved cell and a moved point are told apart from release 1.1"
+
+# D's change must refuse a C that does not match release 1.1: here C's final DEF with one cell moved by a
+# site, in a folder of its own. The comparison fails, so no stamp is written and the ECO never starts.
+D_REFUSAL := $(ECO)/refusal
+d-refuses-moved-c: $(BUILD)/final.gds
+	@[ "$(STEPPING)" = c ] || { echo "d-refuses-moved-c: run as make STEPPING=c d-refuses-moved-c"; exit 1; }
+	rm -rf $(D_REFUSAL)
+	mkdir -p $(D_REFUSAL)/base/logs
+	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 480; done = 1 } { print }' \
+	    $(BUILD)/final.def > $(D_REFUSAL)/base/final.def
+	cp $(BUILD)/final.odb $(BUILD)/final.gds $(D_REFUSAL)/base/
+	! $(MAKE) --no-print-directory BUILD=$(D_REFUSAL)/base ECO=$(D_REFUSAL)/eco \
+	    $(foreach file,odb def gds,-o $(D_REFUSAL)/base/final.$(file)) $(D_REFUSAL)/eco/d_final.odb \
+	    > $(D_REFUSAL)/refused.log 2>&1
+	cat $(D_REFUSAL)/refused.log
+	grep -q '^MISS final.def: ' $(D_REFUSAL)/refused.log
+	! grep -q 'eco_b.tcl' $(D_REFUSAL)/refused.log
+	[ ! -e $(D_REFUSAL)/base/release_1.1.match ] && [ ! -e $(D_REFUSAL)/eco/d_final.odb ]
+	@echo "d-refuses-moved-c PASS: a C with one cell moved fails the release 1.1 comparison and gets no D"
+
+# D must rebuild to exactly the layout of release 1.2, once its digests are committed.
+D_RELEASE_DIGESTS := runs/release_1.2.sha256
+.PHONY: d-release-layout d-release-layout-catches
+d-release-layout: $(ECO_FINAL).gds
+	@[ "$(STEPPING)" = c ] || { echo "d-release-layout: run as make STEPPING=c d-release-layout"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_digest.py --check $(D_RELEASE_DIGESTS) $(ECO_FINAL).def $(ECO_FINAL).gds
+
+# The comparison must fail on D's DEF with one cell moved by a site and on its GDS with one point moved.
+d-release-layout-catches: $(ECO_FINAL).gds
+	@[ "$(STEPPING)" = c ] || { echo "d-release-layout-catches: run as make STEPPING=c d-release-layout-catches"; exit 1; }
+	mkdir -p $(ECO)/release_check
+	awk '!done && / \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF-4) = $$(NF-4) + 480; done = 1 } { print }' \
+	    $(ECO_FINAL).def > $(ECO)/release_check/d_final.def
+	$(PYTHON_EXE) scripts/layout_digest.py --move $(ECO_FINAL).gds $(ECO)/release_check/d_final.gds
+	! $(PYTHON_EXE) scripts/layout_digest.py --check $(D_RELEASE_DIGESTS) $(ECO)/release_check/d_final.def \
+	    $(ECO)/release_check/d_final.gds > $(ECO)/release_check/catch.log 2>&1
+	cat $(ECO)/release_check/catch.log
+	grep -q '^MISS d_final.def: ' $(ECO)/release_check/catch.log
+	grep -q '^MISS d_final.gds: ' $(ECO)/release_check/catch.log
+	@echo "d-release-layout-catches PASS: a moved cell and a moved point are told apart from release 1.2"

@@ -10,17 +10,21 @@ step() {
 
 # SOURCES
 # Lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench,
-# and the clock gate bench on both steppings.
+# D's design description (its bench is B's, on the same patched RTL), and the clock gate bench on A's
+# and the B change's RTL.
 step signoff run signoff/clutha_htc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step make b-rtl
 step signoff run signoff/clutha_htc_b.toml --only design,bench --out build/signoff_ci_b
+step make STEPPING=c d-rtl
+step signoff run signoff/clutha_htc_d.toml --only design --out build/signoff_ci_d
 step make gating
 step make gating-catches
 
 # LAYOUT THROUGH PLACEMENT
 # A step that depends on the placement fails with it. The C stepping's leg runs beside A's, in its own
-# build folder; each of its steps is counted below, once A's are done.
-c_steps="placed check-flow check-floorplan check-floorplan-catches timing-place equiv early"
+# build folder; each of its steps is counted below, once A's are done. B and D get their early sign-off
+# runs on the B change wired into A's and C's placed databases (b-early, d-early).
+c_steps="placed check-flow check-floorplan check-floorplan-catches timing-place equiv early d-early"
 mkdir -p build/ci_c
 (
     for target in $c_steps; do
@@ -39,6 +43,7 @@ step make check-floorplan-catches
 step make timing-place
 step make equiv
 step make early
+step make b-early
 
 wait "$c_leg"
 for target in $c_steps; do
