@@ -220,6 +220,18 @@ $(E)-placed: $(ECO)/$(E)_placed.def
 $(E)-early: $(ECO)/$(E)_placed.def $(B_NETLIST)
 	signoff run signoff/$(ECO_LEVEL).toml --early $(ECO)/$(E)_placed.def
 
+# PICTURE
+# The nets that the change rewired, drawn over the routed layout with all other wires hidden, around the
+# refit's accumulate enable: in C from the cut registers at the west edge to the d_min registers at the
+# foot of the central column, in A from the cut registers to the refit.
+ECO_PICTURE_AREA := $(if $(filter c,$(STEPPING)),100 0 1650 646,250 150 1500 500)
+.PHONY: $(E)-picture
+$(E)-picture: $(ECO)/$(E)_eco.png
+$(ECO)/$(E)_eco.png: $(ECO_FINAL).odb flow/picture_eco.tcl
+	PICTURE_DEF=$(ECO_FINAL).def PICTURE_PNG=$@ PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=1400 \
+	    PICTURE_NETS=$(ECO_LOGS)/touched_nets.txt QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_splash -no_init flow/picture_eco.tcl > $(ECO_LOGS)/picture.log 2>&1
+
 # SIGN-OFF
 $(E)-signoff: $(E)
 	signoff run signoff/$(ECO_LEVEL).toml --record --out $(ECO)/signoff_$(E)

@@ -150,7 +150,9 @@ set clock_skew_target 0.25
 set clock_insertion_target 2.5
 set final_utilization_limit 0.70   ;# highest final utilization, cells over the core less the macros
 set spare_share_range {0.02 0.03}
-set accumulate_margin 4.5          ;# slack kept at u_refit.accumulate_q for the distance cut, ns
+# Slack kept at u_refit.accumulate_q for the distance cut, ns: B's measured use on A (7.305 - 2.565 ns)
+# with 0.25 ns to spare, rounded up (design review, D5).
+set accumulate_margin 5.0
 set source_inset 5.0               ;# supply feed point inside the end of a strap, um
 
 # STEPPING
