@@ -372,7 +372,7 @@ d-leg:
 	rm -rf $(ECO)
 	$(MAKE) d-refuses-moved-c; status=$$?; \
 	    $(MAKE) d d-views d-equiv d-equiv-catches d-xor d-xor-catches d-masks d-masks-catches d-lef d-lef-catches \
-	        d-gates-catches d-flag d-timing d-timing-catches || status=1; \
+	        d-gates-catches d-flag d-timing d-timing-catches d-route-window || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) d-signoff || status=1; \

@@ -220,6 +220,14 @@ $(E)-placed: $(ECO)/$(E)_placed.def
 $(E)-early: $(ECO)/$(E)_placed.def $(B_NETLIST)
 	signoff run signoff/$(ECO_LEVEL).toml --early $(ECO)/$(E)_placed.def
 
+# ROUTING ROOM
+# C's global route left its overflow at the east corner of hits1, in (1339.2, 446.4) (1368.0, 475.2) um.
+# The changed nets' wire within about 50 um of that corner, and their highest point east of it.
+.PHONY: d-route-window
+d-route-window: $(ECO_FINAL).odb
+	@[ "$(E)" = d ] || { echo "d-route-window: run as make STEPPING=c d-route-window"; exit 1; }
+	$(PYTHON_EXE) eco/nets_in_window.py $(ECO_FINAL).def $(ECO_LOGS)/touched_nets.txt 1290 400 1420 520
+
 # PICTURE
 # The nets that the change rewired, drawn over the routed layout with all other wires hidden, around the
 # refit's accumulate enable: in C from the cut registers at the west edge to the d_min registers at the
