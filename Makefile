@@ -338,7 +338,7 @@ signoff:
 	    $(MAKE) scan-shift-catches xcheck-catches || status=1; \
 	    $(MAKE) gating gating-catches views-check views-check-catches density || status=1; \
 	    $(MAKE) b b-views b-equiv b-equiv-catches b-xor b-xor-catches b-masks b-masks-catches b-lef b-lef-catches \
-	        b-gates-catches b-flag b-timing b-timing-catches || status=1; \
+	        b-gates-catches b-flag b-flag-catches b-timing b-timing-catches || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) b-signoff || status=1; \
@@ -372,7 +372,7 @@ d-leg:
 	rm -rf $(ECO)
 	$(MAKE) d-refuses-moved-c; status=$$?; \
 	    $(MAKE) d d-views d-equiv d-equiv-catches d-xor d-xor-catches d-masks d-masks-catches d-lef d-lef-catches \
-	        d-gates-catches d-flag d-timing d-timing-catches d-route-window || status=1; \
+	        d-gates-catches d-flag d-flag-catches d-timing d-timing-catches d-route-window || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) d-signoff || status=1; \

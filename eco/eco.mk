@@ -27,7 +27,7 @@ B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 ECO_LOGS := $(ECO)/logs
 
-.PHONY: $(E) $(E)-rtl $(E)-synth $(E)-flag $(E)-equiv $(E)-equiv-catches $(E)-xor $(E)-xor-catches $(E)-timing \
+.PHONY: $(E) $(E)-rtl $(E)-synth $(E)-flag $(E)-flag-catches $(E)-equiv $(E)-equiv-catches $(E)-xor $(E)-xor-catches $(E)-timing \
     $(E)-timing-catches $(E)-signoff $(E)-gates-catches $(E)-views $(E)-lef $(E)-lef-catches $(E)-masks \
     $(E)-masks-catches $(E)-placed $(E)-early
 
@@ -71,6 +71,17 @@ $(E)-synth: $(B_NETLIST)
 $(E)-flag: $(B_RTL)/patched | $(ECO_LOGS)
 	$(call gate_sim,clutha_flag_tb,eco/clutha_flag_tb.sv,$(B_RTL)/rtl/clutha_regs.sv,$(ECO_LOGS)/flag.log,); \
 	    status=$$?; tail -2 $(ECO_LOGS)/flag.log; grep -q '^BENCH PASS' $(ECO_LOGS)/flag.log || status=1; exit $$status
+
+# The bench must fail on a copy of the patched register file in which a clear wins over a set.
+$(E)-flag-catches: $(B_RTL)/patched | $(ECO_LOGS)
+	mkdir -p $(ECO)/flag_catch
+	sed 's/status_flag_q <= status_set | (status_flag_q \& ~status_clear);/status_flag_q <= (status_set | status_flag_q) \& ~status_clear;/' \
+	    $(B_RTL)/rtl/clutha_regs.sv > $(ECO)/flag_catch/clutha_regs.sv
+	! cmp -s $(B_RTL)/rtl/clutha_regs.sv $(ECO)/flag_catch/clutha_regs.sv
+	! ( $(call gate_sim,clutha_flag_tb,eco/clutha_flag_tb.sv,$(ECO)/flag_catch/clutha_regs.sv,$(ECO_LOGS)/flag_catch.log,) \
+	    && grep -q '^BENCH PASS' $(ECO_LOGS)/flag_catch.log )
+	grep -q '^BENCH FAIL' $(ECO_LOGS)/flag_catch.log
+	@echo "$(E)-flag-catches PASS: the bench fails on a register file whose clear wins"
 
 # ECO
 # On D the base's release stamp must still name C's final DEF and GDS as they are now. The incremental
