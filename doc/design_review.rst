@@ -97,3 +97,28 @@ The plan was reviewed before design work by reviewers who had only the statement
      - serious
      - ``make signoff`` runs C as a third leg (``make STEPPING=c c-signoff``) with its own clean build folder.
      - Run: one clean ``make signoff`` with SIGNOFF PASS for A, B and C (C stepping record).
+   * - D1
+     - D stepping. ``make signoff`` joins its legs with ``|| status=1``. A C rebuilt with one cell moved by a site fails its release comparison, yet a D leg would still run on that C: the frozen start, the base-layer XOR and the LEF comparison all refer to the same moved C and pass, and ``--record`` writes a D row as passed, while D's base layers differ from C's wafers.
+     - minor
+     - C's release comparison writes a stamp with the digests of the files it read, on a pass only. D's change needs the stamp and checks that it still names C's final DEF and GDS. Release 1.2's digests come from a build in which C matched.
+     - Run: ``make STEPPING=c d-refuses-moved-c`` (a C with one cell moved gets no stamp and no D), in D's leg of ``make signoff``; run 28, the clean ``make signoff`` with C matched and D signed off (D stepping record).
+   * - D2
+     - D stepping. A D configuration copied from B's carries A's supply feed points: 57 of the 108 points of each rail lie outside C's 2585.28 x 646.38 um die, so the IR check could not place them.
+     - minor
+     - D's ``[power]`` takes C's points (``make STEPPING=c power-sources``); ``[files]`` and ``[frozen]`` point at D's own folder and C's final DEF.
+     - Run: D's whole sign-off, IR item: 0.127% at C's 102 points of each rail (runs 27 and 28).
+   * - D3
+     - D stepping. CI ran the early sign-off on A and C only; a fault in B's or D's configuration first showed in ``make signoff``.
+     - minor
+     - CI runs the early sign-off of B and D on the change wired into A's and C's placed databases (``make b-early``, ``make STEPPING=c d-early``), and D's design description check.
+     - Run: ``make ci`` on a clean clone, its time in the README.
+   * - D4
+     - D stepping. The ECO's incremental global route printed no overflow, and the cut's nets could cross the east corner of ``hits1``, where C's global route left 15 tracks of overflow; D's record would hold no figure.
+     - minor
+     - The ECO prints its global route's congestion by layer, and ``make STEPPING=c d-route-window`` reads where the changed nets run near that corner. A figure over 0 would stand in ``signoff/pending`` as a D row.
+     - Run: D's ECO log: 0 tracks on every layer; none of the 89 changed nets comes within the window around the corner (D stepping record).
+   * - D5
+     - D stepping. B used 4.74 ns of A's 7.305 ns on the cut path, more than the 4.5 ns that the own check kept (R5): a C that met the check with 4.6 ns would have left D about 0.14 ns short.
+     - minor
+     - The bar becomes B's use plus 0.25 ns, 5.0 ns, for A and C alike. On the layouts built, D then used 5.654 ns of C's 7.306 ns, more than the new bar: in C the ``d_min`` registers lie about 800 um from the accumulate enable, and the bar, a slack at the enable, does not see where the cut's inputs lie. D meets with 1.652 ns; the weakness of the bar is listed in the README.
+     - Run: the final check of A and C in ``make signoff``, which fails as it must with a 5.7 ns clock (4.689 and 4.690 ns, which 4.5 ns passed); ``make STEPPING=c d-timing`` for D's cut path.

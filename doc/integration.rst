@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Clutha-HTC is delivered as a hard block for the sector strip of the trigger ASIC, between the hit concentrator to the north and the link serializers to the south. It comes in two steppings, A and B, with one outline, one pin set and one abstract. These notes give what chip integration needs beyond the interface note (Clutha-HTC interface). Figures are from run 18 of the runs index, the ``make signoff`` run of the release.
+Clutha-HTC is delivered as a hard block for the sector strip of the trigger ASIC, between the hit concentrator to the north and the link serializers to the south. It comes in four steppings: A and B (release 1.0) with one outline, one pin set and one abstract, and C and D (releases 1.1 and 1.2) with another, in the last two sections. These notes give what chip integration needs beyond the interface note (Clutha-HTC interface). Figures are from run 18 of the runs index, the ``make signoff`` run of release 1.0, unless a section names another run.
 
 Views
 -----
@@ -267,4 +267,17 @@ The macros block Metal1 to Metal4 outside the openings, as in A. C's LEF is not 
 
 *Views.* ``make STEPPING=c views-check`` read C's slow-corner views back against its routed layout and found every row within 5 ps; its runs on bad views failed as they must. The timing views are written one corner a session, as A's.
 
-*B on C.* C keeps the spares beside the refit's accumulate enable and the register file, and 7.306 ns of slack at ``u_refit.accumulate_q`` (at least 4.5 ns), so the B changes could be made on C as they were on A. No B stepping of C was laid out.
+*B on C.* C keeps the spares beside the refit's ``d_min`` registers and the register file, and 7.306 ns of slack at ``u_refit.accumulate_q`` (at least 5.0 ns), so the B changes can be made on C as they were on A. They are: that is the D stepping, below.
+
+D stepping
+----------
+
+D is the B change on C's routed database (release 1.2): the distance cut and the saturation flag of the interface note, as in B, on spare cells placed in C. ``make STEPPING=c d-views`` writes its views into ``build/eco_d/views/``: GDS, LEF, functional and shift Liberty at the slow, typical and fast corners, netlist, SPEF at the three corners and SDC by mode. Figures are from run 27 unless named; the D stepping's record has the rest.
+
+*At the ports and registers.* Against C, D changes what B changes against A, and nothing else: ``SPARE`` bits 7:0 become the distance cut (0 keeps C's behaviour), ``STATUS`` bit 0 reads the saturation flag, which a write of one clears. Inside, the logic that changes drives ``u_refit.accumulate_q`` (its D input), the refit's clock gate enable and ``u_regs.apb_prdata_q[0]``, and two spare flops of the register file on ``pclk`` leaves become the snapshot-loaded stage and the flag. The change uses 22 spare cells for the cut and 13 for the flag, and no instance is added, moved or resized. Port names, directions, budgets, modes, clocks, resets and scan chains are C's; the two flag flops were already on chain 7 as spares, so the chains keep their lengths.
+
+*Masks.* D changes Metal2 to Metal5 and Via1 to Via4 (``make STEPPING=c d-masks``), as B does. Every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1 are C's, which ``make STEPPING=c d-xor`` checks below Metal1 and fails on.
+
+*Abstract, pins and power.* D's LEF equals C's in every pin, shape and obstruction (``make STEPPING=c d-lef``), so the outline, pins and openings above are D's too, and the chip feeds it at C's points: the static drop was 0.127% (1.53 mV) at 63.2 mW, typical corner.
+
+*Timing.* D's Liberty is written from D's routed database and differs from C's, so a chip that places D takes D's views, as for B against A. The block's setup slack is +0.693 ns at the slow corner and hold +0.073 ns at the fast one (C: +0.692 and +0.072 ns); the cut's own path into ``u_refit.accumulate_q`` meets with 1.652 ns. The clock tree is C's, unchanged.

@@ -1,7 +1,7 @@
 Clutha-HTC specification
 ========================
 
-Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of the trigger ASIC. Hits of a time frame vote into sixteen angles of 256 offsets, a peak finder keeps the K strongest lines, and a second pass assigns every hit to its nearest line and sums its energy moments. It is one flat block in IHP SG13G2 at 120.24 MHz, with eight accumulator banks and two hit stores as SRAM macros. What is seen at the ports and registers is specified in the interface note (Clutha-HTC interface); this note is the plan behind it: units, pipeline, sizes, floorplan, clocking, power, test and the B stepping.
+Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of the trigger ASIC. Hits of a time frame vote into sixteen angles of 256 offsets, a peak finder keeps the K strongest lines, and a second pass assigns every hit to its nearest line and sums its energy moments. It is one flat block in IHP SG13G2 at 120.24 MHz, with eight accumulator banks and two hit stores as SRAM macros. What is seen at the ports and registers is specified in the interface note (Clutha-HTC interface); this note is the plan behind it: units, pipeline, sizes, floorplan, clocking, power, test and the B and D steppings.
 
 Units
 -----
@@ -187,7 +187,7 @@ Two other arrangements were tried and judged at placement and global route again
   +----------------------------------------------------------------------------------+
 
 - Macros, halos, pin layers and the west pins follow A's rules. The hit pins sit in the north opening between ``hits1`` and ``bank1``, the cluster pins in the south opening between ``bank5`` and ``bank6``.
-- The grid, the TopMetal1 feed points at both ends of each strap, the spare grid and the clock trunk follow the new outline from A's scripts. The spares' focus groups still sit beside the refit's accumulate enable and the register file, and the slack at ``u_refit.accumulate_q`` is checked against 4.5 ns as in A, so the B stepping stays possible on C.
+- The grid, the TopMetal1 feed points at both ends of each strap, the spare grid and the clock trunk follow the new outline from A's scripts. The spares' focus groups still sit beside the refit's ``d_min`` registers and the register file, and the slack at ``u_refit.accumulate_q`` is checked against the same bar as in A (5.0 ns since the D stepping's review), so the B change stays possible on C. In C the placer put the ``d_min`` registers at the foot of the central column, about 800 um from the accumulate enable in the west channel, so the group beside them is not beside the enable (D stepping).
 - The clock tree balances its roots in three passes, not two: with the column in the middle, the refit's and the peak finder's gates were left 0.13 to 0.18 ns early after two.
 
 Clocking
@@ -286,6 +286,19 @@ B stepping
 
 The B changes are metal-only on spare cells, so A carries what they need.
 
-- Distance cut. ``far = (cut != 0) & (d_min > cut)`` gates the D input of the registered accumulate enable, about 21 to 25 gates. A keeps at least 4.5 ns of slack from the ``d_min`` register to that D input, and a group of spares (XOR2, MUX2, NOR4, NAND4) sits beside it.
+- Distance cut. ``far = (cut != 0) & (d_min > cut)`` gates the D input of the registered accumulate enable, about 21 to 25 gates. A keeps at least 5.0 ns of slack at that D input (4.5 ns until B measured its use, 4.74 ns), and a group of spares (XOR2, MUX2, NOR4, NAND4) sits beside the ``d_min`` register.
 - Saturation flag. A sticky bit in the register file sets when a snapshot with a nonzero saturation count arrives, reads as status bit 0 and clears on a write of one. A set and a clear on the same edge leave it set. With A's kept status decode and NOR4 spares it is about 12 to 17 gates and one spare flop.
 - B is an ECO script on the routed A database. It keeps placement, clock tree, pins, outline and every layer below Metal1, which our own XOR checks. Each change uses at most 30 spare gates, and the B netlist is proved equal to the RTL with both changes.
+
+D stepping
+~~~~~~~~~~
+
+D is the B change laid on C's routed database (release 1.1), for a chip that has taped out C when the cut and the flag are approved: the same two functions, RTL and bench patches, gate list and ECO script as B, with C as the base (``make STEPPING=c d``), at level ``clutha_htc_d``.
+
+- Every gate is a spare placed in C, at most 30 a change, the nearest free one of its kind to the change's register. No instance is added, moved or resized; the clock tree, every layer below Metal1 and the abstract stay C's. D's netlist is proved equal to the RTL with both changes.
+- All of C's targets hold for D, with C's outline, supply feed points and limits.
+- D's change runs only on a C whose rebuild matched release 1.1: C's release comparison writes a stamp on a pass, and the ECO needs it.
+- In C the cut's inputs lie apart: the ``d_min`` registers at the foot of the central column and the cut copies by the register file at the west edge, about 800 um and 550 um from the accumulate enable in the west channel. The cut therefore uses grid spares around the enable and spends 5.65 ns of C's 7.31 ns at the enable, against B's 4.74 ns on A; it meets with 1.65 ns. The bar of 5.0 ns at the enable does not bound this use, since it does not see where the inputs lie.
+- The ECO's global route reports its overflow by layer against C's 15 tracks; the changed nets keep away from the east corner of ``hits1``, where C's overflow sits.
+
+Its record is the D stepping's run record.

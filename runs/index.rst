@@ -226,10 +226,30 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823 (A), 561,967 (C)
      - `C stepping <09_c_stepping.rst>`_
+   * - 27
+     - 0ebe828
+     - D's ECO on run 26's C (matched to release 1.1), D's own checks and D's first whole sign-off run, without ``--record``: 30 checks passed, ``record`` failed for want of a D row
+     - +0.693 (D)
+     - 0
+     - +0.073 (D)
+     - 0 (D's ECO route)
+     - 0
+     - 561,967 (D)
+     - `D stepping <10_d_stepping.rst>`_
+   * - 28
+     - 888d67e
+     - ``make signoff`` of A, B, C and D from an empty ``build/``, in a clone at that commit (112 minutes, exit 0): SIGNOFF PASS for all four (``lock`` not applicable in the clone), every layout equal to its release digests, every own check passed
+     - +0.982 (A), +0.692 (C), +0.693 (D)
+     - 0
+     - +0.089 (A), +0.072 (C), +0.073 (D)
+     - 0 (A), 15 (C), 0 (D's ECO)
+     - 0
+     - 569,823 (A), 561,967 (C, D)
+     - `D stepping <10_d_stepping.rst>`_
 
 C's floorplan trials are layouts to global route, recorded in the C stepping's record by trial name, not numbered.
 
-The mutant runs are recorded in `mutants <05_mutants.rst>`_ and the B stepping in `B stepping <07_b_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``; runs 22 and 24 wrote it again with the same values.
+The mutant runs are recorded in `mutants <05_mutants.rst>`_, the B stepping in `B stepping <07_b_stepping.rst>`_ and the D stepping in `D stepping <10_d_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``; runs 22 and 24 wrote it again with the same values. D's rows come from run 28, which left the other rows unchanged.
 
 RTL freeze
 ----------

@@ -44,3 +44,18 @@ clutha_htc_c,setup_slack_ns,0.692478
 clutha_htc_c,synth_cells,26867
 clutha_htc_c,timed_endpoints,21548
 clutha_htc_c,wire_length_um,1.6601e+06
+clutha_htc_d,bench_frame_cycles,1551
+clutha_htc_d,bench_hit_cycles,2
+clutha_htc_d,cell_area_um2,561967
+clutha_htc_d,core_area_um2,1.64233e+06
+clutha_htc_d,die_area_um2,1.67107e+06
+clutha_htc_d,excepted_endpoints,524
+clutha_htc_d,exceptions,11
+clutha_htc_d,hold_slack_ns,0.072885
+clutha_htc_d,max_delays_ns,8
+clutha_htc_d,period_ns,8.316
+clutha_htc_d,power_mw,63.1688
+clutha_htc_d,setup_slack_ns,0.692806
+clutha_htc_d,synth_cells,26819
+clutha_htc_d,timed_endpoints,21556
+clutha_htc_d,wire_length_um,1.68389e+06

@@ -10,6 +10,10 @@ The picture is the routed A stepping of run 16, commit df9b4be, whose layout run
 
 The second picture is the routed C stepping of run 21, commit 803f34b: A's RTL on a die 10.8% smaller. Each row holds five macros (north: bank 0, both hit stores, banks 1 and 2; south: banks 3 to 7), and the two openings stand one above the other near the middle, where the ingress, peak finder, refit and output share one column between the hit pins and the cluster pins.
 
+![The D stepping's change on C](doc/layout_d_eco.png)
+
+The third picture is the D stepping's metal change on C, from the D layout of run 27 (commit 0ebe828, release 1.2's digests): the nets that the change rewired, drawn over C's cells with every other wire hidden, from x = 100 to 1650 um. The cut registers stand at the left by the register file, the spares that the cut took lie around the refit's accumulate enable in the channel under the hit stores, and the `d_min` registers at the foot of the central column at the lower right (`make STEPPING=c d-picture`).
+
 ## Targets and results
 
 Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit a93c4e7, from an empty `build/`, with both whole sign-off runs and our own checks on the same databases (`runs/08_release.rst`). Figures of A unless B is named.
@@ -32,7 +36,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 | clock skew and insertion (our targets, slow corner) | under 250 ps and 2.5 ns | 125 ps and 1.611 ns on `clk` | own check, run 18 |
 | DRC and LVS | clean | 0 markers with the extra rules, LVS clean, A and B | sign-off, run 18 |
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.73% of lines, 99.59% of branches; mutants 27 of 30 and 16 of 20 (B 26 and 16) | sign-off, run 18 |
-| slack kept for the B cut (review R5) | 4.5 ns | 7.305 ns in A, 2.565 ns left in B | own check, run 18 |
+| slack kept for the B cut (review R5, D5) | 4.5 ns, 5.0 ns since release 1.2 | 7.305 ns in A, 2.565 ns left in B | own check, run 18 |
 | B gates per change | at most 30 spare gates | 22 (cut), 13 (flag) | ECO script, run 18 |
 | B base layers | no difference from A below Metal1 | no difference in 10 layers; B changes Metal2 to Metal5 and Via1 to Via4 | own XOR, run 18 |
 | B abstract | equal to A's | equal | own LEF comparison, run 18 |
@@ -41,13 +45,14 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 
 ## Status
 
-- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts, and C to release 1.1's.
+- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1 and D release 1.2 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts, C to release 1.1's and D to release 1.2's.
 
 - **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
-- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks).
-- **Open items of A and B:** none.
-- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
+- **C and D steppings:** C is signed off (release 1.1) and D, the B change on C, too (release 1.2); see their sections below.
+- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). D's release bar is run 29 (release 1.2).
+- **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2).
+- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
 - **CI** (`make ci`) passed on a clean clone of commit 9efaf86 with an empty HOME: `ci: 19 passed, 0 failed` in 15.6 minutes, with C's leg through placement beside A's, while `make signoff` (run 26) shared the machine. Later commits change documents and records only.
 
 ## Release 1.0
@@ -91,6 +96,36 @@ C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port bud
 - **Released layout:** `runs/release_1.1.sha256` holds the digests of C's final DEF and GDS (GDS without its dates), which runs 21, 22 and 24 rebuilt identically; C's leg of `make signoff` compares its rebuild with them and shows the comparison failing on a cell moved by a site and a GDS point moved by a unit. The comparison came after run 24 (commit c713194); run 26, `make signoff` at commit 9efaf86 from an empty `build/`, ran it with 0 misses, and its catch run failed on both files as it must.
 - **Views:** `make STEPPING=c views` writes C's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_c/views/`; `doc/integration.rst` has a C section.
 
+## Release 1.2: the D stepping
+
+D (`clutha_htc_d`) is the B change, the distance cut and the saturation flag, laid on C's routed database as a metal-only change, for a chip that has taped out C: B's RTL and bench patches, B's gate list and the same ECO script with C as its base (`make STEPPING=c d ...`, build `build/eco_d`, configuration `signoff/clutha_htc_d.toml`, record `runs/10_d_stepping.rst`, plan in the specification's D stepping section).
+
+| Target | Required | D | B (on A) | Source |
+|---|---|---|---|---|
+| spare gates per change | at most 30, spares placed in C | 22 (cut), 13 (flag) | 22, 13 | ECO log, run 27 |
+| instances added, moved, resized; clock tree, pins, outline | none, unchanged | 0 changes in 6 frozen items, 94 nets rerouted | the same | sign-off (frozen), run 27 |
+| layers below Metal1 | no difference from C | none in 10 layers | none | own XOR, run 27 |
+| masks | | Metal2 to Metal5, Via1 to Via4 | the same | own mask list, run 27 |
+| abstract | equal to C's | equal | equal to A's | own LEF comparison, run 27 |
+| netlist equal to the RTL with both changes | proved | proved | proved | equivalence checker, run 27 |
+| setup, slow corner | slack >= 0 | +0.693 ns | +0.983 ns | sign-off, run 27 |
+| hold, fast corner | slack >= 0 | +0.073 ns | +0.089 ns | sign-off, run 27 |
+| cut path into the accumulate enable, slow | slack >= 0 | 1.652 ns (from `d_min_q`), 2.065 ns (from `cut_q`) | 2.565 ns | own timing, run 27 |
+| ECO global-route overflow | 0, against C's 15 | 0 on every layer | 0 | ECO log, run 27 |
+| router violations, DRC with extra rules, LVS | clean | 0, 0, clean | clean | ECO log and sign-off, run 27 |
+| static IR drop | 2% per rail | 0.127% (1.53 mV) at 63.17 mW, C's feed points | 0.115% at 63.82 mW | sign-off, run 27 |
+| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.73% and 99.60%; 26 of 30 and 16 of 20 | the same | sign-off, run 27 |
+| throughput | 1,600 and 2 cycles | 1,551 and 2 | 1,551 and 2 | testbench, run 27 |
+
+- **Verdict:** run 28, `make signoff` at commit 888d67e from an empty `build/`, in a clone of its own (112 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (28 checks), `clutha_htc_b` (29), `clutha_htc_c` (28, the outline goal met) and `clutha_htc_d` (29, the outline goal met) in one pass. A's and B's final DEF and GDS equal release 1.0's digests, C's release 1.1's and D's release 1.2's, and each comparison failed on a moved cell and point as it must. Every own check of the four passed, each with its run on a bad input, and D's figures are run 27's to the picosecond. The clone lies outside the project's folder, where the locked limits are not found, so the command's `lock` check was not applicable in run 28 and each level counts one check less than in run 26; `signoff lock` in the checkout at the same commit passed, and run 29 below ran with it.
+- **First run:** run 27, on the C of run 26's build (commit 9efaf86, C equal to release 1.1), with the D configuration and ECO script that commit 0ebe828 took unchanged: every D check passed but `record`, which failed because `runs/signoff.csv` had no D row yet (30 passed). Every own check of D passed. The figures in the table are run 27's.
+- **Released layout:** `runs/release_1.2.sha256` holds the digests of D's final DEF and GDS from run 27's build, in which C's rebuild matched release 1.1. D's leg of `make signoff` compares its rebuild with them (`make STEPPING=c d-release-layout`) and shows the comparison failing on a cell moved by a site and a GDS point moved by a unit (`d-release-layout-catches`).
+- **Own checks of D**, each seen failing once on a bad input: spare gates per change (`d-gates-catches`: a limit of 20), base-layer XOR (`d-xor`), the mask list (`d-masks`), LEF against C's (`d-lef`), equivalence (`d-equiv`, and `d-equiv-catches` against the RTL without the change), the flag's order bench (`d-flag`), the cut path's setup and hold (`d-timing`, failing with a 5 ns clock), scan shift through all eight chains and the four-state reset run of D's final netlist, and C's release stamp (`d-refuses-moved-c`: a C with one cell moved gets no D). `make signoff` now also runs scan shift and the four-state run on B's final netlist.
+- **Routing room:** the ECO's incremental global route gives 0 tracks of overflow on every layer, and none of the 89 changed nets comes near the east corner of `hits1`, where C's 15 tracks sit: east of x = 1290 um they stay below y = 281.4 um (`make STEPPING=c d-route-window`). No D row stands in `signoff/pending`.
+- **Cut margin:** the slack that A and C keep at the accumulate enable for the cut is now held to 5.0 ns, B's measured use (4.74 ns) plus 0.25 ns; the final check fails as it must with a 5.7 ns clock, which leaves 4.689 ns in A and 4.690 ns in C. **Weakness found:** D used 5.654 ns of C's 7.306 ns, more than the new bar, because in C the `d_min` registers lie at the foot of the central column, about 800 um from the enable, and the spare group beside them is that far from it; the bar measures slack at the enable, not where the cut's inputs lie. D still meets by 1.652 ns.
+- **Views:** `make STEPPING=c d-views` writes D's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/eco_d/views/`; `doc/integration.rst` has a D section.
+- **CI:** `make ci` passed on a clean clone of commit fb6a5d7 with an empty HOME: `ci: 23 passed, 0 failed` in 17.0 minutes, with the early sign-off runs of B and D and D's design description, while run 28 shared the machine. Later commits add own checks to `make signoff` (the flag bench's catch, the window around C's overflow) and documents, which CI does not run.
+
 ## Documents
 
 | Document | Contents |
@@ -99,7 +134,7 @@ C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port bud
 | [doc/interface.rst](doc/interface.rst) | ports, registers and every behaviour seen at them |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and covering tests |
 | [doc/integration.rst](doc/integration.rst) | views, outline, power feed, clocks, resets and test for chip integration |
-| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C |
+| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C, `runs/10_d_stepping.rst` for D |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Layout of the repository
@@ -111,8 +146,8 @@ C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port bud
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout flow, one Tcl script per stage, OpenROAD commands; `settings_c.tcl` and `trials/` for the C stepping |
 | `scripts/` | the project's own checks (floorplan, flow, clocks, final figures, views against routed timing, density) and the CI entry |
-| `eco/` | B stepping: RTL and testbench patches, gate mapping, base-layer and per-layer XOR, LEF comparison |
-| `signoff/` | sign-off configurations of A (`clutha_htc`), B (`clutha_htc_b`) and C (`clutha_htc_c`), locked limits, open items (`pending`) |
+| `eco/` | the B change, laid on A (B stepping) or on C (D stepping): RTL and testbench patches, gate mapping, rules (`eco.mk`), base-layer and per-layer XOR, LEF comparison, wire near a window |
+| `signoff/`, `designs/` | sign-off configurations of A (`clutha_htc`), B (`clutha_htc_b`), C (`clutha_htc_c`) and D (`clutha_htc_d`), locked limits, open items (`pending`); the design descriptions of B and D, which point at the patched RTL |
 | `tools/` | everything that names a particular tool |
 
 ## Use
@@ -121,16 +156,18 @@ The project needs the installed tools listed in `tools/README.rst`, the IHP SG13
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench, the clock gate bench, then the layout of A and, beside it, of C through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off |
+| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench, D's design description, the clock gate bench, then the layout of A and, beside it, of C through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off of A, B, C and D |
 | `make placed` | synthesis to a stitched global placement |
 | `make views` | the routed A design and its hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make b-views` | the same views of B, from B's routed database, in `build/eco/views/` |
-| `make signoff` | everything from a clean build to GDS, the whole sign-off runs of A, B and C with `--record`, every own check of the three, and the comparison of A's and B's layouts with release 1.0 and of C's with release 1.1 |
+| `make signoff` | everything from a clean build to GDS, the whole sign-off runs of A, B, C and D with `--record`, every own check of the four, and the comparison of A's and B's layouts with release 1.0, of C's with release 1.1 and of D's with release 1.2 |
 | `make STEPPING=c views` | the routed C design and its views in `build/flow_c/views/`; any other target with `STEPPING=c` runs on C |
 | `make STEPPING=c c-trial TRIAL=flow/trials/NAME.tcl`, `make trial-report` | a C floorplan trial, or A's figures, at placement and global route |
 | `make release-layouts` | A's and B's final DEF and GDS against release 1.0's digests |
 | `make STEPPING=c c-release-layout` | C's final DEF and GDS against release 1.1's digests |
-| `make release` | the release bars of A, B and C, after `make signoff` |
+| `make release` | the release bars of A, B, C and D, after `make signoff` |
+| `make STEPPING=c d-leg` | D's leg of `make signoff`: the B change on C's routed database, only once C matched release 1.1, D's own checks, its sign-off run and the release 1.2 comparison |
+| `make STEPPING=c d d-equiv d-xor d-masks d-lef d-timing d-route-window d-signoff` | the D ECO and its single checks; `make STEPPING=c d-release-layout` compares D with release 1.2 |
 | `make b b-equiv b-xor b-masks b-lef b-signoff` | the B stepping ECO, its equivalence, base-layer and per-layer XOR, LEF comparison and sign-off |
 | `make gating views-check density clock-corners` | the clock gate bench, views against routed timing, metal density, clock latency at every corner |
 | `make scan-shift xcheck` | scan shift through every chain and the four-state reset simulation |
