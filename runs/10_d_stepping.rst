@@ -22,6 +22,11 @@ Runs
      - ``make signoff`` from an empty ``build/``, in a clone of its own at that commit: A, B, the release 1.0 comparison, C's leg, then D's leg
      - SIGNOFF PASS for ``clutha_htc`` (28 checks), ``clutha_htc_b`` (29), ``clutha_htc_c`` (28) and ``clutha_htc_d`` (29, the outline goal met); A's, B's, C's and D's layouts equal to releases 1.0, 1.1 and 1.2; every own check passed. ``lock`` was not applicable: the clone lies outside the project's folder, where the locked limits are not found. ``signoff lock`` passed in the checkout at the same commit.
 
+   * - 29
+     - 52666e5
+     - ``make release`` on run 28's build, in the checkout: the release bars of A, B, C and D, one whole run after another (59 minutes, exit 0)
+     - SIGNOFF PASS with ``--release`` for ``clutha_htc`` (30 checks), ``clutha_htc_b`` (31), ``clutha_htc_c`` (30) and ``clutha_htc_d`` (31, the lock and the record among them); DRC without the kit's extra rules, which the command leaves out of a release of over 10,000 cells (runs 27 and 28 ran them on D: 0 markers)
+
 Run 27 built the D layout whose digests are release 1.2's (``runs/release_1.2.sha256``, committed at fb6a5d7). Its figures, slow corner unless named:
 
 - Frozen against C's final DEF: 0 cells added, removed, resized or moved; 0 changes to placement, base layers, clock tree, pins, pin order and outline; 94 nets rerouted (B: 94).

@@ -246,6 +246,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823 (A), 561,967 (C, D)
      - `D stepping <10_d_stepping.rst>`_
+   * - 29
+     - 52666e5
+     - ``make release`` on run 28's build: SIGNOFF PASS with ``--release`` for A (30 checks), B (31), C (30) and D (31), DRC without the extra rules
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `D stepping <10_d_stepping.rst>`_
 
 C's floorplan trials are layouts to global route, recorded in the C stepping's record by trial name, not numbered.
 

@@ -50,10 +50,10 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
 - **C and D steppings:** C is signed off (release 1.1) and D, the B change on C, too (release 1.2); see their sections below.
-- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). D's release bar is run 29 (release 1.2).
+- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31).
 - **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2).
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
-- **CI** (`make ci`) passed on a clean clone of commit 9efaf86 with an empty HOME: `ci: 19 passed, 0 failed` in 15.6 minutes, with C's leg through placement beside A's, while `make signoff` (run 26) shared the machine. Later commits change documents and records only.
+- **CI** (`make ci`) passed on a clean clone of commit 52666e5 with an empty HOME: `ci: 23 passed, 0 failed` in 16.3 minutes, with C's leg through placement beside A's and the early sign-off runs of A, B, C and D, while `make release` (run 29) shared the machine. Later commits change documents and records only.
 
 ## Release 1.0
 
@@ -92,7 +92,7 @@ C (`clutha_htc_c`) is the area-recovery respin: A's RTL, clocks, modes, port bud
 - **Own checks of C** at commit 803f34b, repeated in run 24 at commit 98e0a6d: floorplan (budget, density, outline, macros, pins, scan chains, spares), skew and insertion, final utilization under C's 73% ceiling, spares, B cut slack, scan shift through all eight chains and the four-state reset run of C's final netlist, the views against routed timing with their runs on bad views.
 - **Area:** the outline comes from the final cell area (562,000 um2 at 72.5%), with a budget by source against A; C shares the SRAMs' tie cells (9,986 to 2,344 um2) and its tree is smaller. The die could shrink by a few rows more before the macro rows bind, but the channel already crowds at the central column's corner; the goal was met with 13,927 um2 to spare.
 - **Open item:** zero global-route overflow. Three arrangements and four cause trials left 15 tracks at the east corner of the hit store `hits1`, where the column meets the 199 um channel (`signoff/pending`). The detailed route is clean.
-- **CI:** 19 steps, C's leg among them, in 15.6 minutes on a clean clone of commit 9efaf86 (Status).
+- **CI:** 19 steps, C's leg among them, in 15.6 minutes on a clean clone of commit 9efaf86 at release 1.1; now 23 steps (Status).
 - **Released layout:** `runs/release_1.1.sha256` holds the digests of C's final DEF and GDS (GDS without its dates), which runs 21, 22 and 24 rebuilt identically; C's leg of `make signoff` compares its rebuild with them and shows the comparison failing on a cell moved by a site and a GDS point moved by a unit. The comparison came after run 24 (commit c713194); run 26, `make signoff` at commit 9efaf86 from an empty `build/`, ran it with 0 misses, and its catch run failed on both files as it must.
 - **Views:** `make STEPPING=c views` writes C's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_c/views/`; `doc/integration.rst` has a C section.
 
@@ -118,13 +118,14 @@ D (`clutha_htc_d`) is the B change, the distance cut and the saturation flag, la
 | throughput | 1,600 and 2 cycles | 1,551 and 2 | 1,551 and 2 | testbench, run 27 |
 
 - **Verdict:** run 28, `make signoff` at commit 888d67e from an empty `build/`, in a clone of its own (112 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (28 checks), `clutha_htc_b` (29), `clutha_htc_c` (28, the outline goal met) and `clutha_htc_d` (29, the outline goal met) in one pass. A's and B's final DEF and GDS equal release 1.0's digests, C's release 1.1's and D's release 1.2's, and each comparison failed on a moved cell and point as it must. Every own check of the four passed, each with its run on a bad input, and D's figures are run 27's to the picosecond. The clone lies outside the project's folder, where the locked limits are not found, so the command's `lock` check was not applicable in run 28 and each level counts one check less than in run 26; `signoff lock` in the checkout at the same commit passed, and run 29 below ran with it.
+- **Release bar:** run 29, `make release` at commit 52666e5 on run 28's build (59 minutes, exit 0), gave `SIGNOFF PASS clutha_htc_d` with `--release` (31 checks, the lock and the record among them), beside A (30), B (31) and C (30). As for the earlier releases, these runs left out the kit's extra DRC rules, which the command does for a release of over 10,000 cells; runs 27 and 28 ran them on D with 0 markers.
 - **First run:** run 27, on the C of run 26's build (commit 9efaf86, C equal to release 1.1), with the D configuration and ECO script that commit 0ebe828 took unchanged: every D check passed but `record`, which failed because `runs/signoff.csv` had no D row yet (30 passed). Every own check of D passed. The figures in the table are run 27's.
 - **Released layout:** `runs/release_1.2.sha256` holds the digests of D's final DEF and GDS from run 27's build, in which C's rebuild matched release 1.1. D's leg of `make signoff` compares its rebuild with them (`make STEPPING=c d-release-layout`) and shows the comparison failing on a cell moved by a site and a GDS point moved by a unit (`d-release-layout-catches`).
 - **Own checks of D**, each seen failing once on a bad input: spare gates per change (`d-gates-catches`: a limit of 20), base-layer XOR (`d-xor`), the mask list (`d-masks`), LEF against C's (`d-lef`), equivalence (`d-equiv`, and `d-equiv-catches` against the RTL without the change), the flag's order bench (`d-flag`), the cut path's setup and hold (`d-timing`, failing with a 5 ns clock), scan shift through all eight chains and the four-state reset run of D's final netlist, and C's release stamp (`d-refuses-moved-c`: a C with one cell moved gets no D). `make signoff` now also runs scan shift and the four-state run on B's final netlist.
 - **Routing room:** the ECO's incremental global route gives 0 tracks of overflow on every layer, and none of the 89 changed nets comes near the east corner of `hits1`, where C's 15 tracks sit: east of x = 1290 um they stay below y = 281.4 um (`make STEPPING=c d-route-window`). No D row stands in `signoff/pending`.
 - **Cut margin:** the slack that A and C keep at the accumulate enable for the cut is now held to 5.0 ns, B's measured use (4.74 ns) plus 0.25 ns; the final check fails as it must with a 5.7 ns clock, which leaves 4.689 ns in A and 4.690 ns in C. **Weakness found:** D used 5.654 ns of C's 7.306 ns, more than the new bar, because in C the `d_min` registers lie at the foot of the central column, about 800 um from the enable, and the spare group beside them is that far from it; the bar measures slack at the enable, not where the cut's inputs lie. D still meets by 1.652 ns.
 - **Views:** `make STEPPING=c d-views` writes D's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/eco_d/views/`; `doc/integration.rst` has a D section.
-- **CI:** `make ci` passed on a clean clone of commit fb6a5d7 with an empty HOME: `ci: 23 passed, 0 failed` in 17.0 minutes, with the early sign-off runs of B and D and D's design description, while run 28 shared the machine. Later commits add own checks to `make signoff` (the flag bench's catch, the window around C's overflow) and documents, which CI does not run.
+- **CI:** `make ci` passed on a clean clone of commit 52666e5 with an empty HOME: `ci: 23 passed, 0 failed` in 16.3 minutes, with the early sign-off runs of B and D and D's design description, while run 29 shared the machine (an earlier clone of fb6a5d7: 23 passed in 17.0 minutes). Later commits change records and documents only.
 
 ## Documents
 
