@@ -40,7 +40,7 @@ Run 27 built the D layout whose digests are release 1.2's (``runs/release_1.2.sh
 Verdict lines of D's whole run in run 28 (``signoff run signoff/clutha_htc_d.toml --record``), in the command's order::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         nothing was compared: the clone has no locked copy beside it (the command names its path)
   PASS  design       14 of 14 items passed, 1 s
   PASS  size         2 of 2 items passed, 6 s
   PASS  placement    3 of 3 items passed, 10 s
