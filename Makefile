@@ -11,8 +11,11 @@ SETTINGS := flow/settings.tcl
 # STEPPING
 # A is the default. The C stepping, the area-recovery respin of A's RTL, runs the same stages into a
 # folder of its own, with its settings read after A's (make STEPPING=c ...). B is the B change laid on
-# A's routed database, D the same change on C's (eco/: make b ..., make STEPPING=c d ...).
+# A's routed database, D the same change on C's (eco/: make b ..., make STEPPING=c d ...). E, six lines
+# a frame with the B change in its RTL on A's floorplan, is laid out anew from a patched copy of A's RTL
+# (e/: make STEPPING=e ...).
 STEPPING ?= a
+DESIGN := design.json
 ifeq ($(STEPPING),c)
 LEVEL := $(TOP)_c
 BUILD := build/flow_c
@@ -21,6 +24,13 @@ VIEWS_CHECK := $(BUILD)/views_check
 export FLOW_STEPPING_SETTINGS := flow/settings_c.tcl
 # Written by c-release-layout when C's rebuild matches release 1.1; D's change waits for it.
 C_RELEASE_STAMP = $(BUILD)/release_1.1.match
+else ifeq ($(STEPPING),e)
+LEVEL := $(TOP)_e
+BUILD := build/flow_e
+SYNTH_BUILD := $(BUILD)/synth
+VIEWS_CHECK := $(BUILD)/views_check
+DESIGN := designs/$(TOP)_e.json
+export FLOW_STEPPING_SETTINGS := flow/settings_e.tcl
 else ifeq ($(STEPPING),a)
 LEVEL := $(TOP)
 BUILD := build/flow
@@ -28,16 +38,17 @@ SYNTH_BUILD := build/synth
 VIEWS_CHECK := build/views_check
 export FLOW_STEPPING_SETTINGS :=
 else
-$(error STEPPING is a or c, not $(STEPPING))
+$(error STEPPING is a, c or e, not $(STEPPING))
 endif
 LOGS := $(BUILD)/logs
 STAGE_SETTINGS := $(SETTINGS) $(FLOW_STEPPING_SETTINGS)
 SDC := $(wildcard constraints/*.sdc)
 
-DESIGN := design.json
 design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["$(1)"] or []))')
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(call design_key,files))
 RTL_INCLUDES := $(if $(wildcard $(DESIGN)),$(call design_key,inc))
+# A's RTL, which the patched copies of B, D and E start from, whatever the stepping.
+A_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LIBERTY_SLOW := $(shell echo 'set ::env(PDK_ROOT) $(PDK_ROOT); set ::env(FLOW_HOME) $(FLOW_HOME); set ::env(FLOW_STEPPING_SETTINGS) "$(FLOW_STEPPING_SETTINGS)"; source $(SETTINGS); puts $$liberty_slow' | tclsh)
 
 export FLOW_BUILD := $(BUILD)
@@ -241,9 +252,9 @@ check-final: $(BUILD)/final.odb $(FINAL_SPEF)
 	    status=$$?; grep -E '^(MISS|ok|note|utilization|fill|check_)' $(LOGS)/check_final.log; exit $$status
 
 # Each final check must fail on a layout that breaks it: one clock tap with a hundred times its wire
-# capacitance, a DEF with a wider die, fill taken for decap cells and no spares, and constraints whose
-# clock period, cut from 8.316 to 5.7 ns, leaves the accumulate enable between the old bar of 4.5 ns
-# and the distance cut's bar.
+# capacitance, a DEF with a wider die, fill taken for decap cells and no spares, and (A and C) constraints
+# whose clock period, cut from 8.316 to 5.7 ns, leaves the accumulate enable between the old bar of
+# 4.5 ns and the distance cut's bar.
 check-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 	awk -f scripts/scale_net.awk -v net=clk_tap_0_net -v factor=100 $(FINAL_SPEF) > $(BUILD)/slow_tap.spef
 	! CHECK_DEF=$(BUILD)/final.def CHECK_SPEF=$(BUILD)/slow_tap.spef \
@@ -258,6 +269,11 @@ check-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 	grep '^MISS final utilization' $(LOGS)/check_final_catch.log
 	grep '^MISS [0-9]* decap cells' $(LOGS)/check_final_catch.log
 	grep '^MISS spares hold' $(LOGS)/check_final_catch.log
+	$(if $(filter e,$(STEPPING)),,$(MAKE) --no-print-directory check-margin-catches)
+
+# E carries the cut in its RTL and keeps no margin for it, so this catch is A's and C's alone.
+.PHONY: check-margin-catches
+check-margin-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 	mkdir -p $(BUILD)/short_clock
 	sed 's/-period 8.316/-period 5.7/' constraints/clutha_htc.func.sdc > $(BUILD)/short_clock/clutha_htc.func.sdc
 	cp constraints/clutha_htc.common.sdc $(BUILD)/short_clock/
@@ -513,3 +529,6 @@ d-release-layout-catches: $(ECO_FINAL).gds
 	grep -q '^MISS d_final.def: ' $(ECO)/release_check/catch.log
 	grep -q '^MISS d_final.gds: ' $(ECO)/release_check/catch.log
 	@echo "d-release-layout-catches PASS: a moved cell and a moved point are told apart from release 1.2"
+
+# E STEPPING
+include e/e.mk

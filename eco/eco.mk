@@ -22,7 +22,7 @@ ECO_LEVEL := $(TOP)_$(E)
 ECO_FINAL := $(ECO)/$(E)_final
 B_RTL := $(ECO)/rtl_b
 B_BENCH := $(ECO)/tb_b
-B_RTL_FILES := $(patsubst rtl/%,$(B_RTL)/rtl/%,$(RTL_FILES))
+B_RTL_FILES := $(patsubst rtl/%,$(B_RTL)/rtl/%,$(A_RTL_FILES))
 B_SYNTH := $(ECO)/synth
 B_NETLIST := $(B_SYNTH)/$(TOP).v
 ECO_LOGS := $(ECO)/logs
@@ -37,7 +37,7 @@ $(ECO_LOGS):
 	mkdir -p $@
 
 # PATCHED COPIES
-$(B_RTL)/patched: $(RTL_FILES) eco/b_stepping.patch
+$(B_RTL)/patched: $(A_RTL_FILES) eco/b_stepping.patch
 	rm -rf $(B_RTL)
 	mkdir -p $(B_RTL)
 	cp -r rtl $(B_RTL)/

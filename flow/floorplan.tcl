@@ -41,8 +41,12 @@ if {[llength $macros] != 10} {
 # Rows round up, and the side margins then grow by a few microns to keep both targets, whole sites each.
 # A stepping that plans its outline from the final cell area (final_cell_budget, the cells after scan,
 # spares, repairs and the clock tree) sizes the core for that budget at its planned final utilization.
+# A drop-in stepping takes the outline that another stepping's cell area gave (outline_cell_area) and
+# stops unless the die comes out at that stepping's size (outline_die).
 if {[info exists final_cell_budget]} {
     set core_target [expr {$final_cell_budget / $final_utilization_target + $macro_area}]
+} elseif {[info exists outline_cell_area]} {
+    set core_target [expr {$outline_cell_area / $utilization + $macro_area}]
 } else {
     set core_target [expr {$cell_area / $utilization + $macro_area}]
 }
@@ -67,6 +71,9 @@ set core_y2 [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x1 $core_y1 $core_x2 $core_y2]
+if {[info exists outline_die] && [format "%.2f %.2f" $die_width $die_height] ne [format "%.2f %.2f" {*}$outline_die]} {
+    error [format "die of %.2f x %.2f um is not the %.2f x %.2f um wanted" $die_width $die_height {*}$outline_die]
+}
 if {[info exists die_area_limit] && $die_width * $die_height > $die_area_limit} {
     error [format "die of %.0f um2 is over the limit of %.0f um2" [expr {$die_width * $die_height}] $die_area_limit]
 }

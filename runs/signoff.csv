@@ -59,3 +59,6 @@ clutha_htc_d,setup_slack_ns,0.692806
 clutha_htc_d,synth_cells,26819
 clutha_htc_d,timed_endpoints,21556
 clutha_htc_d,wire_length_um,1.68389e+06
+clutha_htc_e,bench_frame_cycles,1551
+clutha_htc_e,bench_hit_cycles,2
+clutha_htc_e,synth_cells,31274

@@ -103,8 +103,12 @@ set ::clock_tree_built 1
 read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $sdc_func}]
 read_spef $spef
 set slack [get_property [get_pins {u_refit.accumulate_q*/D}] slack_max]
-judge [expr {$slack >= $accumulate_margin}] [format "slack at u_refit.accumulate_q is %.3f ns, at least %.1f ns" \
-    $slack $accumulate_margin]
+if {$accumulate_margin eq ""} {
+    puts [format "note slack at u_refit.accumulate_q is %.3f ns; no margin is kept, since the cut is in this stepping's RTL" $slack]
+} else {
+    judge [expr {$slack >= $accumulate_margin}] [format "slack at u_refit.accumulate_q is %.3f ns, at least %.1f ns" \
+        $slack $accumulate_margin]
+}
 
 # VERDICT
 puts [expr {$misses ? "check_final: $misses misses" : "check_final: all targets met"}]
