@@ -205,6 +205,13 @@ c-trial:
 	$(MAKE) STEPPING=c BUILD=build/c_trial_$(basename $(notdir $(TRIAL))) \
 	    FLOW_STEPPING_SETTINGS="flow/settings_c.tcl $(TRIAL)" trial-report
 
+# An E trial (make STEPPING=e e-trial TRIAL=flow/trials/NAME.tcl) lays E out in build/e_trial_NAME.
+.PHONY: e-trial
+e-trial:
+	@[ -n "$(TRIAL)" ] && [ "$(STEPPING)" = e ] || { echo "e-trial: make STEPPING=e e-trial TRIAL=flow/trials/NAME.tcl"; exit 1; }
+	$(MAKE) STEPPING=e BUILD=build/e_trial_$(basename $(notdir $(TRIAL))) \
+	    FLOW_STEPPING_SETTINGS="flow/settings_e.tcl $(TRIAL)" trial-report
+
 # CHECKS
 check-floorplan: $(BUILD)/placed.odb
 	$(call layout,scripts/check_floorplan.tcl,$(LOGS)/check_floorplan.log); \

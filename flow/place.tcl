@@ -8,6 +8,18 @@ read_sdc $sdc_func
 source $rc_settings
 set_routing_layers -signal $route_layers
 
+# SOFT BLOCKAGES
+# A stepping may keep the global placer out of boxes where routes must pass (place_soft_blockages, um).
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+if {[info exists place_soft_blockages]} {
+    foreach box $place_soft_blockages {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+        [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+        puts "place: soft blockage $box um"
+    }
+}
+
 # GLOBAL PLACEMENT
 # A stepping may also have the placer swell cells where its global routes crowd (place_routability).
 set place_options {}
@@ -16,8 +28,6 @@ global_placement -timing_driven {*}$place_options -density $place_density -rando
 
 # SPARES BESIDE THEIR TARGETS
 # Each focus group goes next to the registers it serves; the detailed placer settles it after stitching.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 foreach {label pattern clock} $spare_focus {
     set targets {}
     foreach inst [$block getInsts] {
