@@ -172,11 +172,11 @@ views: $(view_files)
 # REPORTS
 timing-place: $(BUILD)/placed.odb
 	$(call layout,flow/report_timing.tcl,$(LOGS)/timing_place.log)
-	@grep -E '^(wns|tns|hold|accumulate) ' $(LOGS)/timing_place.log
+	@grep -E "^(wns|tns|hold|accumulate|kpath) " $(LOGS)/timing_place.log
 
 timing-final: $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef
 	$(call layout,flow/report_final.tcl,$(LOGS)/timing_final.log)
-	@grep -E '^(wns|tns|hold|hold_tns) ' $(LOGS)/timing_final.log
+	@grep -E "^(wns|tns|hold|hold_tns|kpath) " $(LOGS)/timing_final.log
 
 # FLOORPLAN TRIALS
 # trial-report gives a placed layout's figures: cells, WNS at placement and after a global route with the

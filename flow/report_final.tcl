@@ -18,6 +18,8 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay min -digits 3
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
 
+source flow/k_paths.tcl
+
 puts [format "wns %.3f ns" [worst_slack -max]]
 puts [format "tns %.3f ns" [total_negative_slack -max]]
 puts [format "hold %.3f ns" [worst_slack -min]]

@@ -20,6 +20,8 @@ report_checks -path_delay min -digits 3
 report_checks -path_delay max -to [get_pins {u_refit.accumulate_q*/D}] -digits 3
 puts [format "accumulate %.3f ns" [get_property [get_pins {u_refit.accumulate_q*/D}] slack_max]]
 
+source flow/k_paths.tcl
+
 puts [format "wns %.3f ns" [worst_slack -max]]
 puts [format "tns %.3f ns" [total_negative_slack -max]]
 puts [format "hold %.3f ns" [worst_slack -min]]

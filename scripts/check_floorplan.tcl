@@ -57,6 +57,15 @@ if {[info exists final_cell_budget]} {
         [expr {100 * $final_utilization_target}]]
     judge [expr {$ours < $place_density}] [format "placement density %.2f lies above the starting %.2f%%" \
         $place_density [expr {100 * $ours}]]
+} elseif {[info exists outline_cell_area]} {
+    # A drop-in on another stepping's outline: that stepping's cell area must fill this core to the
+    # starting utilization, and the placement density must lie above this stepping's own start.
+    set planned [expr {$outline_cell_area / ($core_area - $macro_area)}]
+    judge [expr {abs($planned - $utilization) <= $utilization_tolerance}] [format \
+        "outline cell area of %.0f um2 fills %.2f%%, within %.1f points of %.0f%%" $outline_cell_area \
+        [expr {100 * $planned}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+    judge [expr {$ours < $place_density}] [format "placement density %.2f lies above the starting %.2f%%" \
+        $place_density [expr {100 * $ours}]]
 } else {
     judge [expr {abs($ours - $utilization) <= $utilization_tolerance}] [format \
         "starting utilization %.2f%% is within %.1f points of %.0f%%" [expr {100 * $ours}] \
