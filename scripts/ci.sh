@@ -8,6 +8,51 @@ step() {
     if "$@"; then passed=$((passed + 1)); else failed=$((failed + 1)); echo "== failed: $*"; fi
 }
 
+# LEGS IN THE BACKGROUND
+# A leg runs its commands (separated by '|') in order, each with a log of its own in build/ci_NAME,
+# while A's steps run in the foreground; its results are counted once A's are done.
+log_name() {
+    echo "$1" | tr -c 'a-zA-Z0-9_.\n-' '_'
+}
+
+leg() {
+    mkdir -p "build/ci_$1"
+    (
+        IFS='|'
+        for command in $2; do
+            if sh -c "$command" > "build/ci_$1/$(log_name "$command").log" 2>&1; then
+                echo "pass $command"
+            else
+                echo "fail $command"
+            fi
+        done
+    ) > "build/ci_$1/steps.log" 2>&1
+}
+
+count_leg() {
+    IFS='|'
+    set -- "$1" $2
+    unset IFS
+    name=$1
+    shift
+    for command in "$@"; do
+        echo "== $command"
+        if grep -qxF "pass $command" "build/ci_$name/steps.log"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+            tail -n 20 "build/ci_$name/$(log_name "$command").log"
+            echo "== failed: $command"
+        fi
+    done
+}
+
+# E SOURCES
+# E's patched RTL and bench, its design description, testbench, coverage and mutants, beside A's.
+e_sources="make STEPPING=e e-rtl|signoff run signoff/clutha_htc_e.toml --only design,bench,coverage,mutants --out build/signoff_ci_e"
+leg e_sources "$e_sources" &
+e_sources_leg=$!
+
 # SOURCES
 # Lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench,
 # D's design description (its bench is B's, on the same patched RTL), and the clock gate bench on A's
@@ -21,21 +66,22 @@ step make gating
 step make gating-catches
 
 # LAYOUT THROUGH PLACEMENT
-# A step that depends on the placement fails with it. The C stepping's leg runs beside A's, in its own
-# build folder; each of its steps is counted below, once A's are done. B and D get their early sign-off
-# runs on the B change wired into A's and C's placed databases (b-early, d-early).
-c_steps="placed check-flow check-floorplan check-floorplan-catches timing-place equiv early d-early"
-mkdir -p build/ci_c
-(
-    for target in $c_steps; do
-        if make STEPPING=c "$target" > "build/ci_c/$target.log" 2>&1; then
-            echo "pass $target"
-        else
-            echo "fail $target"
-        fi
-    done
-) > build/ci_c/steps.log 2>&1 &
+# A step that depends on the placement fails with it. C's and E's layouts run beside A's, each in its
+# own build folder. B and D get their early sign-off runs on the B change wired into A's and C's placed
+# databases (b-early, d-early); E, laid out anew, gets its own.
+c_steps=""
+for target in placed check-flow check-floorplan check-floorplan-catches timing-place equiv early d-early; do
+    c_steps="$c_steps${c_steps:+|}make STEPPING=c $target"
+done
+e_steps=""
+for target in placed check-flow check-floorplan check-floorplan-catches timing-place equiv early; do
+    e_steps="$e_steps${e_steps:+|}make STEPPING=e $target"
+done
+leg c "$c_steps" &
 c_leg=$!
+leg e "$e_steps" &
+e_leg=$!
+
 step make placed
 step make check-flow
 step make check-floorplan
@@ -45,17 +91,10 @@ step make equiv
 step make early
 step make b-early
 
-wait "$c_leg"
-for target in $c_steps; do
-    echo "== make STEPPING=c $target"
-    if grep -qx "pass $target" build/ci_c/steps.log; then
-        passed=$((passed + 1))
-    else
-        failed=$((failed + 1))
-        tail -n 20 "build/ci_c/$target.log"
-        echo "== failed: make STEPPING=c $target"
-    fi
-done
+wait "$e_sources_leg" "$c_leg" "$e_leg"
+count_leg c "$c_steps"
+count_leg e "$e_steps"
+count_leg e_sources "$e_sources"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
