@@ -31,6 +31,8 @@ SYNTH_BUILD := $(BUILD)/synth
 VIEWS_CHECK := $(BUILD)/views_check
 DESIGN := designs/$(TOP)_e.json
 export FLOW_STEPPING_SETTINGS := flow/settings_e.tcl
+# E takes A's pins from a table (pin_table in its settings).
+FLOORPLAN_INPUTS := flow/pins_a.txt
 else ifeq ($(STEPPING),a)
 LEVEL := $(TOP)
 BUILD := build/flow
@@ -93,7 +95,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).inputs
 $(1): $(BUILD)/$(1).odb
 endef
 
-$(eval $(call stage,floorplan,$(SYNTH_NETLIST)))
+$(eval $(call stage,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS)))
 $(eval $(call stage,scan,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan.odb))
 $(eval $(call stage,spares,$(BUILD)/pdn.odb))
@@ -367,7 +369,8 @@ signoff:
 	    $(MAKE) b-signoff || status=1; \
 	    $(MAKE) release-layouts release-layouts-catches || status=1; \
 	    $(MAKE) STEPPING=c c-signoff || status=1; \
-	    $(MAKE) STEPPING=c d-leg || status=1; exit $$status
+	    $(MAKE) STEPPING=c d-leg || status=1; \
+	    $(MAKE) STEPPING=e e-leg || status=1; exit $$status
 
 # C's leg of make signoff (make STEPPING=c c-signoff): a clean build of its own to GDS and views, the
 # whole sign-off run of clutha_htc_c, and C's own checks on its final layout and netlist. The clock gate
@@ -402,13 +405,15 @@ d-leg:
 	    $(MAKE) d-release-layout d-release-layout-catches || status=1; exit $$status
 
 # RELEASE
-# The release bars of the four steppings, each a whole run of its own, one after the other, after make
-# signoff has passed on the same build folder (A and B of release 1.0, C of release 1.1, D of release 1.2).
+# The release bars of the five steppings, each a whole run of its own, one after the other, after make
+# signoff has passed on the same build folder (A and B of release 1.0, C of release 1.1, D of release 1.2,
+# E of release 1.3).
 release:
 	signoff run signoff/$(TOP).toml --release --out build/release_a; status=$$?; \
 	    signoff run signoff/$(TOP)_b.toml --release --out build/release_b || status=1; \
 	    signoff run signoff/$(TOP)_c.toml --release --out build/release_c || status=1; \
-	    signoff run signoff/$(TOP)_d.toml --release --out build/release_d || status=1; exit $$status
+	    signoff run signoff/$(TOP)_d.toml --release --out build/release_d || status=1; \
+	    signoff run signoff/$(TOP)_e.toml --release --out build/release_e || status=1; exit $$status
 
 # SIGN-OFF BEFORE ROUTING
 early: $(BUILD)/placed.odb

@@ -75,12 +75,14 @@ e-equiv-catches: $(E_LEG)/final.odb $(A_RTL_FILES) e/e_stepping.patch | $(E_LOGS
 	@echo "e-equiv-catches PASS: E's netlist is not proved equal to six lines a frame without the cut and flag"
 
 # ABSTRACT
-# E's LEF must equal A's in every pin, shape and obstruction. A's comes from A's own leg.
+# E's LEF must equal A's in every pin, shape and obstruction. A's comes from A's own leg. The pins'
+# antenna figures describe each stepping's own wiring behind the pin, so they are compared apart and
+# reported; the chip's antenna check reads E's own.
 A_LEF := build/flow/views/$(TOP).lef
 E_LEF := $(E_LEG)/views/$(TOP).lef
 e-lef: $(E_LEF) | $(E_LOGS)
 	$(MAKE) --no-print-directory STEPPING=a $(A_LEF)
-	$(PYTHON_EXE) eco/lef_compare.py $(A_LEF) $(E_LEF) A E > $(E_LOGS)/lef.log 2>&1; \
+	$(PYTHON_EXE) eco/lef_compare.py --antenna-apart $(A_LEF) $(E_LEF) A E > $(E_LOGS)/lef.log 2>&1; \
 	    status=$$?; cat $(E_LOGS)/lef.log; exit $$status
 
 # The comparison must fail on a copy of E's LEF with hit_valid one site east.
@@ -90,7 +92,7 @@ e-lef-catches: $(E_LEF) | $(E_LOGS)
 	    inside && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } \
 	    $$1 == "END" && $$2 == pin { inside = 0 } { print } END { exit !moved }' \
 	    $(E_LEF) > $(E_LEG)/moved_pin.lef
-	! $(PYTHON_EXE) eco/lef_compare.py $(A_LEF) $(E_LEG)/moved_pin.lef A E > $(E_LOGS)/lef_catch.log 2>&1
+	! $(PYTHON_EXE) eco/lef_compare.py --antenna-apart $(A_LEF) $(E_LEG)/moved_pin.lef A E > $(E_LOGS)/lef_catch.log 2>&1
 	grep '^MISS only in E  PIN hit_valid: RECT' $(E_LOGS)/lef_catch.log
 
 # RELEASED LAYOUT

@@ -3,9 +3,14 @@ import re
 import sys
 
 # ARGUMENTS
-# lef_compare.py BASE.lef CHANGED.lef [BASE_NAME CHANGED_NAME]; the names default to A and B.
-a_file, b_file = sys.argv[1:3]
-a_name, b_name = sys.argv[3:5] if len(sys.argv) >= 5 else ("A", "B")
+# lef_compare.py [--antenna-apart] BASE.lef CHANGED.lef [BASE_NAME CHANGED_NAME]; the names default to A
+# and B. With --antenna-apart the pins' antenna figures, which follow each layout's own wiring behind the
+# pin, are compared on their own and reported without counting as differences.
+arguments = sys.argv[1:]
+antenna_apart = "--antenna-apart" in arguments
+arguments = [argument for argument in arguments if argument != "--antenna-apart"]
+a_file, b_file = arguments[0:2]
+a_name, b_name = arguments[2:4] if len(arguments) >= 4 else ("A", "B")
 
 
 # LEF LINES
@@ -39,6 +44,21 @@ try:
 except OSError as error:
     sys.exit(f"MISS {error}")
 
+antenna_notes = []
+if antenna_apart:
+    def antenna(lines):
+        return [line for line in lines if re.match(r"^PIN [^:]+: ANTENNA", line)]
+
+    def pins_of(lines):
+        return {line.split(":")[0] for line in lines}
+
+    a_antenna, b_antenna = antenna(a_lines), antenna(b_lines)
+    differing = pins_of(set(a_antenna) ^ set(b_antenna))
+    antenna_notes.append(f"lef: antenna figures compared apart, {len(a_antenna)} lines in {a_name} and "
+                         f"{len(b_antenna)} in {b_name}, {len(differing)} pins differ")
+    a_lines = [line for line in a_lines if line not in set(a_antenna)]
+    b_lines = [line for line in b_lines if line not in set(b_antenna)]
+
 misses = 0
 for label, lines in ((a_name, a_lines), (b_name, b_lines)):
     if not count(lines, r"^MACRO [^:]+: MACRO ") or not count(lines, r"^PIN [^:]+: PIN "):
@@ -66,5 +86,7 @@ print(f"lef: {b_name} {len(b_lines)} lines, {count(b_lines, r'^PIN [^:]+: PIN ')
       f"{count(b_lines, r'^PIN [^:]+: RECT ')} pin shapes, {count(b_lines, r'^OBS: RECT ')} obstruction shapes")
 print(f"lef: comments left out, {len(a_comments)} in {a_name} and {len(b_comments)} in {b_name}, "
       f"{'equal' if a_comments == b_comments else 'different'}")
+for note in antenna_notes:
+    print(note)
 print(f"lef: {'the abstracts are equal' if not misses else f'{misses} differences'}")
 sys.exit(1 if misses else 0)

@@ -174,15 +174,31 @@ foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name ni $hit_pins && $name ni $cluster_pins} { lappend west_pins $name }
 }
-foreach {pins edge opening} [list $hit_pins top $north_opening $cluster_pins bottom $south_opening] {
-    set middle [expr {([lindex $opening 0] + [lindex $opening 1]) / 2.0}]
-    set_io_pin_constraint -pin_names $pins -region [format "%s:%.2f-%.2f" $edge \
-        [expr {$middle - $pin_window / 2.0}] [expr {$middle + $pin_window / 2.0}]]
+# A drop-in stepping takes every pin from another stepping's table (pin_table) instead.
+if {[info exists pin_table]} {
+    set placed 0
+    set table [open $pin_table]
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} { continue }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $table
+    if {$placed != [llength [get_ports *]]} {
+        error "the pin table places $placed pins of [llength [get_ports *]] ports"
+    }
+} else {
+    foreach {pins edge opening} [list $hit_pins top $north_opening $cluster_pins bottom $south_opening] {
+        set middle [expr {([lindex $opening 0] + [lindex $opening 1]) / 2.0}]
+        set_io_pin_constraint -pin_names $pins -region [format "%s:%.2f-%.2f" $edge \
+            [expr {$middle - $pin_window / 2.0}] [expr {$middle + $pin_window / 2.0}]]
+    }
+    set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" \
+        [expr {$south_top + $macro_pin_halo}] [expr {$north_bottom - $macro_pin_halo}]]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
+        -min_distance_in_tracks
 }
-set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" \
-    [expr {$south_top + $macro_pin_halo}] [expr {$north_bottom - $macro_pin_halo}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
-    -min_distance_in_tracks
 
 # SAVE
 write_db $build/floorplan.odb

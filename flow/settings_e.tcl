@@ -9,6 +9,10 @@
 set outline_cell_area 506394.0
 set outline_die {2736.96 684.18}
 
+# PINS
+# A's pins exactly, from a table taken from A's released layout.
+set pin_table flow/pins_a.txt
+
 # SHARED TIES
 # The SRAMs' tied pins share a tie cell between eight neighbours, as in C, which takes about 1,000 cells
 # off the SRAM pin edges (floorplan trial e1_ties).
