@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Clutha-HTC is delivered as a hard block for the sector strip of the trigger ASIC, between the hit concentrator to the north and the link serializers to the south. It comes in four steppings: A and B (release 1.0) with one outline, one pin set and one abstract, and C and D (releases 1.1 and 1.2) with another, in the last two sections. These notes give what chip integration needs beyond the interface note (Clutha-HTC interface). Figures are from run 18 of the runs index, the ``make signoff`` run of release 1.0, unless a section names another run.
+Clutha-HTC is delivered as a hard block for the sector strip of the trigger ASIC, between the hit concentrator to the north and the link serializers to the south. It comes in five steppings: A and B (release 1.0) with one outline, one pin set and one abstract, C and D (releases 1.1 and 1.2) with another, and E (release 1.3), a drop-in for A with six lines a frame, in the last three sections. These notes give what chip integration needs beyond the interface note (Clutha-HTC interface). Figures are from run 18 of the runs index, the ``make signoff`` run of release 1.0, unless a section names another run.
 
 Views
 -----
@@ -281,3 +281,41 @@ D is the B change on C's routed database (release 1.2): the distance cut and the
 *Abstract, pins and power.* D's LEF equals C's in every pin, shape and obstruction (``make STEPPING=c d-lef``), so the outline, pins and openings above are D's too, and the chip feeds it at C's points: the static drop was 0.127% (1.53 mV) at 63.2 mW, typical corner.
 
 *Timing.* D's Liberty is written from D's routed database and differs from C's, so a chip that places D takes D's views, as for B against A. The block's setup slack is +0.693 ns at the slow corner and hold +0.073 ns at the fast one (C: +0.692 and +0.072 ns); the cut's own path into ``u_refit.accumulate_q`` meets with 1.652 ns. The clock tree is C's, unchanged.
+
+E stepping
+----------
+
+E is a drop-in for A with six lines a frame and B's distance cut and saturation flag in its RTL (release 1.3). It is laid out on all layers from its own RTL, so a chip takes E's views in A's place: ``make STEPPING=e views`` writes them into ``build/flow_e/views/`` (GDS, LEF, functional and shift Liberty at the slow, typical and fast corners, netlist, SPEF at the three corners and SDC by mode). Figures are from run 30 (commit fa45001) unless named; the E stepping's record has the rest.
+
+*Drop-in.* E's die, macro rows and orientations, grid and supply pins are A's, and its signal pins are placed from a table of A's released pins. E's LEF equals A's in every pin, pin shape, layer and obstruction (``make STEPPING=e e-lef``), so the outline, pins and openings above hold for E. Only the pins' antenna figures differ (152 pins), as they follow E's own wiring behind each pin: the chip's antenna check must read E's LEF. The grid is fed at A's points, where the static drop was 0.13% on VDD (1.57 mV) and 0.12% on VSS at 65.1 mW, typical corner.
+
+*At the ports and registers.* Against A, E sends up to six clusters a frame (24 beats), its line index and ``CLUSTERS`` reach 5 and 6, ``SPARE`` bits 7:0 are the distance cut (0 keeps A's behaviour), and ``STATUS`` bit 0 reads the saturation flag, which a write of one clears. Port names, directions, budgets, modes, resets, scan chains (eight, chain 7 on ``pclk``) and the throughput figures are A's. The cut lies in the RTL between the registered ``d_min`` and the accumulate enable, and sign-off times it with every other path.
+
+*Timing and clocks.* The block's setup slack is +0.809 ns at the slow corner and hold +0.048 ns at the fast one, in ``func`` (A: +0.982 and +0.089 ns in run 28). The worst setup paths are the peak finder's list merge (``u_peak.ranked_q`` to ``u_peak.list_q``), which six lines lengthen. Clock insertion and register skew (``make STEPPING=e check-clock clock-corners``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion (ns)
+     - ``clk`` skew (ns)
+     - ``pclk`` insertion (ns)
+     - ``pclk`` skew (ns)
+   * - slow, 1.08 V, 125 C
+     - 1.494 to 1.710
+     - 0.216
+     - 0.422 to 0.435
+     - 0.013
+   * - typical, 1.20 V, 25 C
+     - 0.950 to 1.082
+     - 0.132
+     - 0.267 to 0.274
+     - 0.007
+   * - fast, 1.32 V, -40 C
+     - 0.641 to 0.721
+     - 0.080
+     - 0.176 to 0.181
+     - 0.005
+
+The ``clk`` insertion is up to 0.1 ns longer than A's, so a chip that balanced its port registers to A's tree checks them again with E's Liberty. The SRAM clock pins are fed 0.41 to 0.63 ns ahead of the register mean at the slow corner.
+

@@ -1,7 +1,7 @@
 Clutha-HTC interface
 ====================
 
-Clutha-HTC takes the hits of one calorimeter sector frame by frame, finds up to K straight shower lines with a Hough transform, and sends one cluster record for each line. This note states everything that can be seen at the ports and registers of the A stepping, and the two changes of the B stepping. It is the reference for the testbench and the reference model.
+Clutha-HTC takes the hits of one calorimeter sector frame by frame, finds up to K straight shower lines with a Hough transform, and sends one cluster record for each line. This note states everything that can be seen at the ports and registers of the A stepping, the two changes of the B stepping and what six lines a frame change in the E stepping. It is the reference for the testbench and the reference model.
 
 Ports
 -----
@@ -252,7 +252,7 @@ When the frame's votes are complete, the bins are scanned and cleared. Bins are 
 - v >= the peak threshold (register ``PEAK_THR``, taken when the scan starts) and v >= 1,
 - it ranks higher than each of its up to eight neighbours (k +- 1, r +- 1). Neighbours outside angles 0 to 15 or offsets 0 to 255 do not exist and are not compared. Angle 15 is not a neighbour of angle 0.
 
-A plateau of equal bins therefore gives one candidate, its lowest-indexed bin, when its bins are connected through lower-indexed neighbours. The K highest-ranked candidates form the frame's line list, best first. Further candidates are dropped. K is the parameter ``NUM_PEAKS`` of the build (4 in this design). The number of entries n (0 to K) is the frame's cluster count.
+A plateau of equal bins therefore gives one candidate, its lowest-indexed bin, when its bins are connected through lower-indexed neighbours. The K highest-ranked candidates form the frame's line list, best first. Further candidates are dropped. K is the parameter ``NUM_PEAKS`` of the build (4 in the A to D steppings, 6 in E). The number of entries n (0 to K) is the frame's cluster count.
 
 Refit
 -----
@@ -466,3 +466,29 @@ The B stepping changes two things:
 
 - Distance cut. Let cut be ``SPARE`` bits 7:0 as taken at the hand-over. A hit whose smallest distance d_min exceeds a nonzero cut adds nothing to any sum. A cut of zero keeps the A behaviour.
 - Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets on the ``pclk`` edge after the one on which the counters change (P5 in simulation, as defined under Counters). A write of 1 to ``STATUS`` clears it on the edge after the one that ends the write's setup phase, so a write whose setup phase ends on the counters' edge meets a set on one edge, and the bit stays set. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
+
+E stepping
+----------
+
+The E stepping has six lines a frame (K = 6) and the two changes of the B stepping, with A's ports, pins, registers, clocks and frame timing. What follows from K:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - K = 4 (A to D)
+     - K = 6 (E)
+   * - line list and clusters a frame
+     - 0 to 4
+     - 0 to 6
+   * - beats a frame
+     - up to 16
+     - up to 24
+   * - line index j (record bits 204:202)
+     - 0 to 3
+     - 0 to 5
+   * - ``CLUSTERS``
+     - 0 to 4
+     - 0 to 6
+
+The index and the count keep their three bits. Candidates beyond the sixth are dropped under the same ranking. A frame of six clusters still ends its refit and output inside the next frame's input, so the throughput figures above hold for E. The distance cut and the saturation flag behave as in the B stepping.

@@ -1,7 +1,7 @@
 Clutha-HTC specification
 ========================
 
-Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of the trigger ASIC. Hits of a time frame vote into sixteen angles of 256 offsets, a peak finder keeps the K strongest lines, and a second pass assigns every hit to its nearest line and sums its energy moments. It is one flat block in IHP SG13G2 at 120.24 MHz, with eight accumulator banks and two hit stores as SRAM macros. What is seen at the ports and registers is specified in the interface note (Clutha-HTC interface); this note is the plan behind it: units, pipeline, sizes, floorplan, clocking, power, test and the B and D steppings.
+Clutha-HTC is the Hough-transform shower clusterer of one calorimeter sector of the trigger ASIC. Hits of a time frame vote into sixteen angles of 256 offsets, a peak finder keeps the K strongest lines, and a second pass assigns every hit to its nearest line and sums its energy moments. It is one flat block in IHP SG13G2 at 120.24 MHz, with eight accumulator banks and two hit stores as SRAM macros. What is seen at the ports and registers is specified in the interface note (Clutha-HTC interface); this note is the plan behind it: units, pipeline, sizes, floorplan, clocking, power, test and the B, D and E steppings.
 
 Units
 -----
@@ -302,3 +302,17 @@ D is the B change laid on C's routed database (release 1.1), for a chip that has
 - The ECO's global route reports its overflow by layer against C's 15 tracks; the changed nets keep away from the east corner of ``hits1``, where C's overflow sits.
 
 Its record is the D stepping's run record.
+
+E stepping
+~~~~~~~~~~
+
+E serves sectors with more showers a frame: six lines a frame (K = 6, the top of the accepted range) with the distance cut and the saturation flag of B in its RTL, laid out on all layers as a drop-in for A (``make STEPPING=e``, level ``clutha_htc_e``).
+
+- RTL. A copy of A's RTL with B's patch and then ``e/e_stepping.patch``, which makes ``NUM_PEAKS`` = 6 the top's default, so synthesis, equivalence and simulation all elaborate K = 6 without a parameter override. ``rtl/`` stays as released, and A's netlist is unchanged.
+- What depends on K. Six clusters a frame (24 beats), a line list of six entries, and the 3-bit line index and cluster count, which hold 0 to 6. The peak finder keeps six of the eight column slots, and the refit carries six sets of sums (6 x 190 bits) and six distances into the nearest-line select. Frame timing does not change: the refit and output of frame N end about 550 cycles after the hand-over, well inside frame N+1's 1,024 input cycles.
+- What E adds at the ports against A. ``SPARE`` bits 7:0 are the distance cut and ``STATUS`` bit 0 the saturation flag, as in B. The cut lies between the registered ``d_min`` and the registered accumulate enable, so sign-off times it with every other path, and E keeps no margin at the enable for a later metal change.
+- Drop-in. E keeps A's die (2736.96 x 684.18 um), macro rows and orientations, grid and feed points. Its pins come from a table of A's released pins (``flow/pins_a.txt``), so its abstract equals A's in every pin, shape and obstruction; only the pins' antenna figures, which follow E's own wiring, differ.
+- Size. Synthesis gives 31,264 cells (505,294 um2) against A's 26,857 (438,695 um2), +16.4% in cells. On A's core E starts at 59.7% of the logic area (A: 52.0%) and ends at 66.1% (A: 58.5%), under A's ceiling of 70%, which E keeps because it uses A's floorplan. The 52% starting utilization of this specification is A's, and it stays met there; E's figure is what A's outline gives E's cells.
+- Floorplan. A's, with three changes from its global-route trials: the SRAMs' tied pins share a tie cell between eight neighbours as in C, the placement density is 0.70, just above the placer's least feasible density of 0.69, and the mouth of the north opening (x 1290 to 1467 um, y 440 to 500 um) is kept free of cells in global placement, where routes leave the opening for the channel.
+
+Its record is the E stepping's run record.

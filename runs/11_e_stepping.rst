@@ -1,0 +1,240 @@
+E stepping: six lines a frame on A's outline
+============================================
+
+The E stepping keeps six lines a frame (``NUM_PEAKS`` = 6) and carries B's distance cut and saturation flag in its RTL, laid out on all layers as a drop-in for A: A's die, pins, macro rows, grid and feed points. Its RTL is a copy of A's with ``eco/b_stepping.patch`` and then ``e/e_stepping.patch``, its bench B's patched bench with ``e/e_bench.patch`` (``make STEPPING=e e-rtl``), and its settings ``flow/settings_e.tcl``, read after A's. Its level is ``clutha_htc_e`` (``signoff/clutha_htc_e.toml``), which includes E's locked limits (A's with a cell ceiling of 78,000), runs the flag's unit bench as B does and feeds the grid at A's 108 points a rail. Its build folder is ``build/flow_e``. The plan and its review are in the specification (Clutha-HTC specification, E stepping) and the design review (rows E1 to E5).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What
+     - Verdict
+   * - 30
+     - fa45001
+     - E from RTL to GDS in run 28's build folder, E's own checks, and E's first whole sign-off run, without ``--record``
+     - SIGNOFF FAIL clutha_htc_e: 29 passed, failed only ``record``, since ``runs/signoff.csv`` had no E row yet. Every own check passed, each with its run on a bad input. A rebuild in a folder of its own gave the same final DEF and GDS, whose digests are release 1.3's.
+
+Synthesis
+---------
+
+From ``scripts/area_by_unit.py`` on the two synthesized netlists. Synthesis names no gate, so a gate counts to the unit of the nearest register or named cell that its output reaches. Tie cells and macros are left out. A is run 28's netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - A cells
+     - A um2
+     - E cells
+     - E um2
+     - E against A
+   * - ``u_refit``
+     - 10,876
+     - 153,375
+     - 13,129
+     - 193,070
+     - +25.9%
+   * - ``u_peak``
+     - 7,336
+     - 109,381
+     - 9,062
+     - 131,580
+     - +20.3%
+   * - ``g_bank`` (eight)
+     - 2,906
+     - 78,340
+     - 2,911
+     - 78,460
+     - +0.2%
+   * - ``u_vote``
+     - 2,523
+     - 40,191
+     - 2,522
+     - 40,153
+     - 0
+   * - ``u_cdc``
+     - 840
+     - 18,153
+     - 838
+     - 18,122
+     - 0
+   * - ``u_out``
+     - 1,043
+     - 13,105
+     - 1,452
+     - 17,507
+     - +33.6%
+   * - ``u_seq``
+     - 489
+     - 9,589
+     - 512
+     - 9,778
+     - +2.0%
+   * - ``u_ingress``
+     - 322
+     - 7,766
+     - 306
+     - 7,651
+     - -1.5%
+   * - ``u_regs``
+     - 333
+     - 6,721
+     - 342
+     - 6,884
+     - +2.4%
+   * - ports only
+     - 189
+     - 2,074
+     - 190
+     - 2,088
+     - 
+   * - total
+     - 26,857
+     - 438,695
+     - 31,264
+     - 505,294
+     - +15.2% (+16.4% in cells)
+
+The growth is where the plan put it: the refit's six sets of sums and six distances, the peak finder's list and merge, and the output's six records. The B change adds about 40 cells to the refit and the register file. The plan's trial synthesis gave 26,488 and 30,901 cells (+16.7%).
+
+Floorplan trials
+----------------
+
+Each trial is E laid out to global route on A's outline (``make STEPPING=e e-trial TRIAL=flow/trials/NAME.tcl``, read by ``make trial-report``), judged against A's figure at the same stage. WNS is at the slow corner with the SRAM clocks' lead modelled; overflow is the router's total after the flow's repairs. A is run 28's build. The first seven trials let the pin placer place E's pins; from ``e4_no_mouth`` on, E takes A's pins from ``flow/pins_a.txt``, as every later run does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Placed cells
+     - WNS placed (ns)
+     - WNS routed (ns)
+     - Overflow
+   * - A
+     - 
+     - 32,121
+     - +0.361
+     - +0.566
+     - 0
+   * - first
+     - A's settings, density 0.68 (the placer raised it to its least feasible 0.69)
+     - 36,968
+     - +0.330
+     - +0.492
+     - 9
+   * - ``e1_ties``
+     - shared SRAM ties as in C, density 0.70
+     - 35,890
+     - +0.557
+     - +0.614
+     - 6
+   * - ``e1_density``
+     - density 0.70 alone
+     - 36,966
+     - +0.557
+     - +0.636
+     - 7
+   * - ``e1_ties_routability``
+     - shared ties, density 0.74, routability-driven placement
+     - 35,791
+     - +0.090
+     - +0.432
+     - 11
+   * - ``e2_mouth``
+     - shared ties, mouth of the north opening kept free of cells
+     - 35,924
+     - +0.321
+     - +0.529
+     - 2
+   * - ``e2_metal2``
+     - shared ties, Metal2 adjustment 0.55 instead of 0.65
+     - 35,890
+     - +0.557
+     - +0.626
+     - 5
+   * - ``e3_mouth_deep``
+     - the mouth's blockage 60 um deeper
+     - 35,956
+     - +0.250
+     - +0.289
+     - 37
+   * - ``e2_mouth`` with A's pins (E's settings)
+     - 
+     - 35,862
+     - +0.132
+     - +0.404
+     - 5 (3 edges of one track at the end)
+   * - ``e4_no_mouth``
+     - A's pins, no blockage
+     - 35,828
+     - +0.465
+     - +0.503
+     - 6
+   * - ``e3_mouth_metal2``
+     - A's pins, blockage and Metal2 adjustment 0.55
+     - 35,862
+     - +0.132
+     - +0.419
+     - 2
+   * - ``e5_hits1_edge``
+     - A's pins, blockage and a strip along the west edge of ``hits1``
+     - 35,815
+     - +0.012
+     - +0.589
+     - 3
+
+- The first route crowds the mouth of the north opening (at 1447, 482 um and 1361, 461 um), where the cells that six lines add around the hit stores meet the routes that leave the opening for the channel: 133 gcells over full against A's 41.
+- Shared ties took about 1,000 cells off the SRAM pin edges and helped a little. Routability-driven placement had no room to swell cells and made it worse, as in C. A soft blockage over the mouth (``place_soft_blockages``, x 1290 to 1467 um, y 440 to 500 um) moved the routes through it and left 2 tracks. A deeper one pushed the cells into the channel and overflowed there.
+- With A's pins, which the drop-in needs, the same settings leave 3 gcell edges over by one track each at the end of the flow's global route: two vertical ones at the south-west corner of ``hits1``, where the ingress's write data climbs past the hit store, and one horizontal one in the south opening. A strip along ``hits1`` moved them to the corner of ``bank6``; more of Metal2 to the router left 2, at the cost of a slower detailed route. We kept A's router settings. The item stands in ``signoff/pending``; the detailed route is clean.
+
+Paths that six lines lengthen
+-----------------------------
+
+From ``make timing-place`` (placed, estimated wires, ideal clocks) and ``make timing-final`` (routed, extracted, propagated clocks), slow corner, A from run 28's build and E from run 30's. Each figure is the worst setup slack between the named registers, with the cells on that path between the two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - A placed
+     - E placed
+     - A routed
+     - E routed
+   * - line-offset select, ``u_refit.hit_x_q`` to ``u_refit.line_offset_q``
+     - +0.629 ns, 28 cells
+     - +0.622 ns, 27 cells
+     - +1.164 ns, 26 cells
+     - +1.001 ns, 24 cells
+   * - nearest-line select, ``u_refit.distance_q`` to ``u_refit.nearest_q`` and ``d_min_q``
+     - +4.762 ns, 14 cells
+     - +3.681 ns, 16 cells
+     - +4.598 ns, 15 cells
+     - +3.240 ns, 16 cells
+   * - list merge, ``u_peak.ranked_q`` and ``list_q`` to ``u_peak.list_q``
+     - +1.424 ns, 31 cells
+     - +0.132 ns, 33 cells
+     - +1.242 ns, 30 cells
+     - +0.717 ns, 33 cells
+
+The line-offset select, A's worst logic path at placement in run 8, did not grow: synthesis builds the six 16:1 selects side by side, so K adds load on the offset bits but no level. The nearest-line select lost about 1.1 to 1.4 ns to one more compare level and still has over 3 ns. The list merge, eight candidates into six entries, is the one that binds: it is E's worst path at placement and after routing, and the worst three setup paths of sign-off end in ``u_peak.list_q``. It meets with 0.72 ns routed, so no RTL change was made.
+
+Figures of run 30
+-----------------
+
+Slow corner unless named:
+
+- Setup +0.809 ns (func, slow), hold +0.048 ns (func, fast); shift +6.824 and +0.082 ns.
+- Power 65.06 mW, IR drop 0.13% on VDD (1.57 mV) and 0.12% on VSS (1.44 mV) at A's 108 feed points a rail.
+- DRC with the kit's extra rules: 0; LVS clean; router violations 0; wire length 1,997,000 um (A 1,837,230).
+- Placed cells 35,862 at placement and 37,337 at the end (estimate about 39,000), 643,161 um2 of cells (A 569,823). Starting utilization 59.73% and final 66.06% of the core less the macros (estimates 60.7% and 68.3%; A 52.02% and 58.53%).
+- Clock: ``clk`` register skew 0.216 ns and insertion 1.710 ns, ``pclk`` 0.013 and 0.435 ns (targets 0.25 and 2.5 ns).
+- Spares 14,776 um2, 2.35% of the other cells, in 50 groups over all four quarters of the length, with groups beside the refit's ``d_min`` registers (8.1 um) and the register file (2.4 um).
+- Equivalence: E's routed netlist proved equal to E's RTL copy (``make STEPPING=e e-equiv``), and the same proof against K = 6 without B's patch found a difference (``e-equiv-catches``).
+- Abstract: E's LEF equals A's in all 172 pins, 278 pin shapes and 6 obstruction shapes (``make STEPPING=e e-lef``); the antenna figures of 152 pins differ, as they follow each layout's own wiring. The comparison fails on E's LEF with ``hit_valid`` one site east (``e-lef-catches``).
+- Bench: throughput 1,551 and 2 cycles; mutants, coverage and the flag's unit bench passed.
+- The slack at ``u_refit.accumulate_q`` is 5.212 ns. It is reported and not judged, since the cut is in E's RTL (design review, E1).
