@@ -122,3 +122,29 @@ The plan was reviewed before design work by reviewers who had only the statement
      - minor
      - The bar becomes B's use plus 0.25 ns, 5.0 ns, for A and C alike. On the layouts built, D then used 5.654 ns of C's 7.306 ns, more than the new bar: in C the ``d_min`` registers lie about 800 um from the accumulate enable, and the bar, a slack at the enable, does not see where the cut's inputs lie. D meets with 1.652 ns; the weakness of the bar is listed in the README.
      - Run: the final check of A and C in ``make signoff``, which fails as it must with a 5.7 ns clock (4.689 and 4.690 ns, which 4.5 ns passed); ``make STEPPING=c d-timing`` for D's cut path.
+   * - E1
+     - E stepping. A's final check keeps 5.0 ns of slack at ``u_refit.accumulate_q`` for a metal-only cut, and its catch on a 5.7 ns clock expects 4.5 to 5.0 ns there. In E the cut is in the RTL, so both fail on every E layout.
+     - serious
+     - E's settings leave the kept margin out, with the reason that the cut is in E's RTL and timed by sign-off; the final check prints the slack as a note, and the 5.7 ns catch runs for A and C only.
+     - Run: E's final check in ``make signoff`` (run 31): the note reads 5.212 ns, and every other final target is met.
+   * - E2
+     - E stepping. ``NUM_PEAKS`` is a literal in ``rtl/clutha_htc.sv`` and the cut and flag exist only in B's patch, so a define could change neither, and synthesis passes no defines: simulation could run K = 6 while synthesis builds K = 4.
+     - minor
+     - E's RTL is a copy: B's patch, then a patch that makes K = 6 the top's default. Synthesis, equivalence and sign-off all read that copy, and ``rtl/`` stays as released.
+     - Run: ``make STEPPING=e e-equiv`` (proved) and ``e-equiv-catches`` (a difference against K = 6 without B's patch); A's layout equal to release 1.0 in the same ``make signoff`` (run 31).
+   * - E3
+     - E stepping. The plan's list of paths that K lengthens left out the refit's line-offset select (``u_refit.hit_x_q`` to ``u_refit.line_offset_q``), A's worst logic path at placement in run 8, where each offset bit drives six 16:1 muxes instead of four.
+     - minor
+     - The line-offset select heads the list, with the nearest-line select and the list merge; each is reported at placement and after routing beside A's figure (``make timing-place``, ``make timing-final``).
+     - Run: E's placement and routed timing beside A's (E stepping record).
+   * - E4
+     - E stepping. The plan carried C's 73% ceiling on final utilization onto A's floorplan, where A's guard is 70%; an E at 71 to 73% would pass the plan with no routing trial behind it. E's starting density also lies above A's placement density of 0.60.
+     - minor
+     - E keeps A's 70% guard, and its placement density (0.70) lies above its starting utilization and the placer's least feasible density.
+     - Run: E's final utilization check (66.06%) and its floorplan trials at global route (E stepping record).
+   * - E5
+     - E stepping. CI ran the source checks in series; E's bench, coverage and mutants after A's would take the run past the 20-minute aim.
+     - minor
+     - E's source checks run beside A's from the start, and its layout through placement with its early sign-off run beside C's.
+     - Run: ``make ci`` on a clean clone, its time in the README.
+
