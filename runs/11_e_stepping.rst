@@ -16,7 +16,11 @@ Runs
    * - 30
      - fa45001
      - E from RTL to GDS in run 28's build folder, E's own checks, and E's first whole sign-off run, without ``--record``
-     - SIGNOFF FAIL clutha_htc_e: 29 passed, failed only ``record``, since ``runs/signoff.csv`` had no E row yet. Every own check passed, each with its run on a bad input. A rebuild in a folder of its own gave the same final DEF and GDS, whose digests are release 1.3's.
+     - SIGNOFF FAIL clutha_htc_e: 29 passed, failed only ``record``, since ``runs/signoff.csv`` held only 3 of E's 15 figures. Every own check passed, each with its run on a bad input. A rebuild in a folder of its own gave the same final DEF and GDS, whose digests are release 1.3's.
+   * - 31
+     - 926182f
+     - ``make signoff`` from an empty ``build/``, in a clone of its own beside the project's folder: A, B, the release 1.0 comparison, C's leg, D's leg, then E's leg, with E's bench reaching the sixth place (130 minutes, exit 0)
+     - SIGNOFF PASS for ``clutha_htc`` (29 checks), ``clutha_htc_b`` (30), ``clutha_htc_c`` (29), ``clutha_htc_d`` (30) and ``clutha_htc_e`` (29, the outline goal met); A's, B's, C's, D's and E's layouts equal to releases 1.0 to 1.3; every own check of the five passed. E's 15 figures were written to ``runs/signoff.csv``.
 
 Synthesis
 ---------
@@ -223,18 +227,141 @@ From ``make timing-place`` (placed, estimated wires, ideal clocks) and ``make ti
 
 The line-offset select, A's worst logic path at placement in run 8, did not grow: synthesis builds the six 16:1 selects side by side, so K adds load on the offset bits but no level. The nearest-line select lost about 1.1 to 1.4 ns to one more compare level and still has over 3 ns. The list merge, eight candidates into six entries, is the one that binds: it is E's worst path at placement and after routing, and the worst three setup paths of sign-off end in ``u_peak.list_q``. It meets with 0.72 ns routed, so no RTL change was made.
 
-Figures of run 30
------------------
+Figures of runs 30 and 31
+-------------------------
 
-Slow corner unless named:
+Run 31 rebuilt run 30's layout to the byte, so the layout figures are the same; the bench figures are run 31's, with E's bench patch, and its workload of six-line frames raised the power from 65.06 to 65.14 mW. Slow corner unless named:
 
 - Setup +0.809 ns (func, slow), hold +0.048 ns (func, fast); shift +6.824 and +0.082 ns.
-- Power 65.06 mW, IR drop 0.13% on VDD (1.57 mV) and 0.12% on VSS (1.44 mV) at A's 108 feed points a rail.
+- Power 65.14 mW at the typical corner, IR drop 0.13% on VDD (1.57 mV) and 0.12% on VSS (1.44 mV) at A's 108 feed points a rail.
 - DRC with the kit's extra rules: 0; LVS clean; router violations 0; wire length 1,997,000 um (A 1,837,230).
 - Placed cells 35,862 at placement and 37,337 at the end (estimate about 39,000), 643,161 um2 of cells (A 569,823). Starting utilization 59.73% and final 66.06% of the core less the macros (estimates 60.7% and 68.3%; A 52.02% and 58.53%).
 - Clock: ``clk`` register skew 0.216 ns and insertion 1.710 ns, ``pclk`` 0.013 and 0.435 ns (targets 0.25 and 2.5 ns).
 - Spares 14,776 um2, 2.35% of the other cells, in 50 groups over all four quarters of the length, with groups beside the refit's ``d_min`` registers (8.1 um) and the register file (2.4 um).
 - Equivalence: E's routed netlist proved equal to E's RTL copy (``make STEPPING=e e-equiv``), and the same proof against K = 6 without B's patch found a difference (``e-equiv-catches``).
 - Abstract: E's LEF equals A's in all 172 pins, 278 pin shapes and 6 obstruction shapes (``make STEPPING=e e-lef``); the antenna figures of 152 pins differ, as they follow each layout's own wiring. The comparison fails on E's LEF with ``hit_valid`` one site east (``e-lef-catches``).
-- Bench: throughput 1,551 and 2 cycles; mutants, coverage and the flag's unit bench passed.
+- Bench: throughput 1,551 and 2 cycles with every workload frame giving six clusters; coverage 99.7% of lines and 99.6% of branches; mutants 27 of 30 and 16 of 20 in control logic, with A's survivors (14, 18, 19, 93, 95, 101, 105); the flag's unit bench passed.
+- RTL check: 264 of 17,556 compare points rest on 20,000 random cycles (A: 235 of 15,696), among them the peak finder's ``ranked_q``.
 - The slack at ``u_refit.accumulate_q`` is 5.212 ns. It is reported and not judged, since the cut is in E's RTL (design review, E1).
+
+Verdict lines of E's whole run in run 31 (``signoff run signoff/clutha_htc_e.toml --record``), in the command's order::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  size         2 of 2 items passed, 5 s
+  PASS  placement    3 of 3 items passed, 8 s
+  PASS  grid         7 of 7 items passed, 16 s
+  PASS  structure    6 of 6 items passed, 18 s
+  PASS  antenna      1 of 1 items passed, 26 s
+  PASS  crossings    6 of 6 items passed, 38 s
+  PASS  equiv        6 of 6 items passed, 497 s
+  PASS  parasitics   3 of 3 items passed, 532 s
+  PASS  electrical   19 of 19 items passed, 532 s
+  PASS  corners      12 of 12 items passed, 532 s
+  PASS  slack        42 of 42 items passed, 532 s
+  PASS  constrained  19 of 19 items passed, 592 s
+  PASS  clocks       16 of 16 items passed, 592 s
+  PASS  exceptions   3 of 3 items passed, 592 s
+  PASS  macros       11 of 11 items passed, 592 s
+  PASS  sdc          21 of 21 items passed, 592 s
+  PASS  routing      6 of 6 items passed, 600 s
+  PASS  bench        16 of 16 items passed, 600 s
+  PASS  coverage     3 of 3 items passed, 604 s
+  PASS  lvs          11 of 11 items passed, 732 s
+  PASS  rtl          7 of 7 items passed, 821 s
+  PASS  mutants      2 of 2 items passed, 843 s
+  PASS  gatesim      24 of 24 items passed, 1021 s
+  PASS  power        4 of 4 items passed, 1204 s
+  PASS  ir           2 of 2 items passed, 1292 s
+  PASS  drc          3 of 3 items passed, 1559 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+
+Worst paths of run 31
+---------------------
+
+From the sign-off command's reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), read by ``scripts/worst_paths.py``::
+
+  func, setup, slow corner
+    +0.809 ns  clk          u_peak.ranked_q[159]$_DFF_PP0_ -> u_peak.list_q[166]$_DFFE_PP0P_
+    +0.862 ns  clk          u_peak.ranked_q[158]$_DFF_PP0_ -> u_peak.list_q[149]$_DFFE_PP0P_
+    +0.868 ns  clk          u_peak.ranked_q[158]$_DFF_PP0_ -> u_peak.list_q[151]$_DFFE_PP0P_
+  shift, setup, slow corner
+    +6.824 ns  path delay   u_cdc.held_hit_thr_q[7]$_DFFE_PN0P_ -> u_cdc.xdom_hit_thr_q[7]$_DFFE_PN0P_
+    +6.834 ns  path delay   u_cdc.held_hit_thr_q[10]$_DFFE_PN0P_ -> u_cdc.xdom_hit_thr_q[10]$_DFFE_PN0P_
+    +6.844 ns  path delay   u_cdc.held_hit_thr_q[11]$_DFFE_PN0P_ -> u_cdc.xdom_hit_thr_q[11]$_DFFE_PN0P_
+  func, hold, fast corner
+    +0.048 ns  clk          u_ingress.write_data_q[0]$_DFF_P_ -> u_hits1.u_sram
+    +0.074 ns  clk          u_ingress.write_data_q[25]$_DFF_P_ -> u_hits0.u_sram
+    +0.079 ns  clk          u_ingress.write_data_q[2]$_DFF_P_ -> u_hits1.u_sram
+  shift, hold, fast corner
+    +0.082 ns  clk          spare_grid7_13 -> u_peak.ranked_q[20]$_DFF_PP0_
+    +0.083 ns  clk          g_bank[3].u_update.op_address_q[3]$_DFF_P_ -> g_bank[2].u_update.history1_data_q[15]$_DFF_P_
+    +0.085 ns  clk          spare_grid31_13 -> u_peak.half_q[87]$_DFF_P_
+
+The worst functional hold path is the write data into ``hits1``, as in A and D (A: +0.089 ns into ``hits0``).
+
+E against A
+-----------
+
+Both from run 31 (A's layout equals release 1.0's), slow corner unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - E
+   * - synthesized cells
+     - 26,867
+     - 31,274
+   * - cells at the end (without fill)
+     - 33,445
+     - 37,337
+   * - cell area (um2)
+     - 569,823
+     - 643,161
+   * - starting utilization
+     - 52.02%
+     - 59.73%
+   * - final utilization
+     - 58.53%
+     - 66.06%
+   * - setup, func (ns)
+     - +0.982
+     - +0.809
+   * - hold, func, fast (ns)
+     - +0.089
+     - +0.048
+   * - power, typical (mW)
+     - 63.80
+     - 65.14
+   * - IR drop, VDD
+     - 0.115%
+     - 0.13%
+   * - ``clk`` skew and insertion (ns)
+     - 0.125, 1.611
+     - 0.216, 1.710
+   * - wire length (um)
+     - 1,837,230
+     - 1,997,030
+   * - global-route overflow
+     - 0
+     - 3 edges of one track
+   * - router violations, DRC with extra rules
+     - 0, 0
+     - 0, 0
+
+Not checked for E, as for A: metal density against the kit's rules, glitch power, the SRAM insides, nominal RC beyond the corner scaling, and power at the slow and fast corners, which sign-off does not give. The clock gate bench (``make gating``) runs on A's and B's RTL and not on E's copy, whose clock gates are the same modules.
+
+Weaknesses found
+----------------
+
+- The released bench (``tb/``) fails at ``+test=random +seed=7`` on E's RTL with a false miss: a frame whose result depends on a control write in flight has two model results, and the allowance for the counters' old value keeps only the first. Sign-off runs seeds 1 and 2, which do not reach it. The bench is left as released; the fix is to accept either result of the previous frame.
+- E's random run reaches six lines only in some frames; the six-line cases stand in the peaks, stall, reset and workload runs at the default seed. The new runs passed at seeds 2 to 7 in the simulator.
+- The list merge is E's tightest path (+0.72 ns routed), and the global route leaves 3 single tracks (``signoff/pending``).
+

@@ -61,4 +61,16 @@ clutha_htc_d,timed_endpoints,21556
 clutha_htc_d,wire_length_um,1.68389e+06
 clutha_htc_e,bench_frame_cycles,1551
 clutha_htc_e,bench_hit_cycles,2
+clutha_htc_e,cell_area_um2,643161
+clutha_htc_e,core_area_um2,1.84084e+06
+clutha_htc_e,die_area_um2,1.87257e+06
+clutha_htc_e,excepted_endpoints,524
+clutha_htc_e,exceptions,11
+clutha_htc_e,hold_slack_ns,0.048355
+clutha_htc_e,max_delays_ns,8
+clutha_htc_e,period_ns,8.316
+clutha_htc_e,power_mw,65.1446
+clutha_htc_e,setup_slack_ns,0.808845
 clutha_htc_e,synth_cells,31274
+clutha_htc_e,timed_endpoints,24282
+clutha_htc_e,wire_length_um,1.99703e+06

@@ -14,6 +14,10 @@ The second picture is the routed C stepping of run 21, commit 803f34b: A's RTL o
 
 The third picture is the D stepping's metal change on C, from the D layout of run 27 (commit 0ebe828, release 1.2's digests): the nets that the change rewired, drawn over C's cells with every other wire hidden, from x = 100 to 1650 um. The cut registers stand at the left by the register file, the spares that the cut took lie around the refit's accumulate enable in the channel under the hit stores, and the `d_min` registers at the foot of the central column at the lower right (`make STEPPING=c d-picture`).
 
+![Routed layout of the E stepping](doc/layout_e.png)
+
+The fourth picture is the routed E stepping of run 30, commit fa45001 (release 1.3's digests): six lines a frame on A's outline, pins and macro rows. The logic that six lines add, the refit's sums and the peak finder's list, fills the centre around the north opening more densely than in A.
+
 ## Targets and results
 
 Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit a93c4e7, from an empty `build/`, with both whole sign-off runs and our own checks on the same databases (`runs/08_release.rst`). Figures of A unless B is named.
@@ -45,15 +49,16 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 
 ## Status
 
-- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1 and D release 1.2 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts, C to release 1.1's and D to release 1.2's.
+- **Releases:** A and B are released in 1.0 and unchanged; C is release 1.1, D release 1.2 and E release 1.3 (below). `make signoff` checks that A and B still rebuild to release 1.0's layouts, C to release 1.1's, D to release 1.2's and E to release 1.3's.
 
 - **A stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc` (29 checks passed, the outline goal among them), and our own checks passed on the same database: clock skew and insertion, final utilization, spares and outline, scan shift through all eight chains and the four-state reset run of the final netlist, the clock gate bench, and the views against the routed timing, each with its run on a bad input. The RTL is frozen (unchanged since commit eb14549).
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
 - **C and D steppings:** C is signed off (release 1.1) and D, the B change on C, too (release 1.2); see their sections below.
+- **E stepping:** six lines a frame with the B change in its RTL, a drop-in for A, signed off in release 1.3 (below).
 - **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31).
-- **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2).
-- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
-- **CI** (`make ci`) passed on a clean clone of commit 52666e5 with an empty HOME: `ci: 23 passed, 0 failed` in 16.3 minutes, with C's leg through placement beside A's and the early sign-off runs of A, B, C and D, while `make release` (run 29) shared the machine. Later commits change documents and records only.
+- **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks, and a false miss of the released bench at a seed that sign-off does not run (release 1.3).
+- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
+- **CI** (`make ci`) passed on a clean clone of commit 926182f with an empty HOME: `ci: 32 passed, 0 failed` in 14.6 minutes (878 s), with E's bench, coverage and mutants beside A's from the start (about 10 minutes) and C's and E's layouts through placement beside A's, while `make signoff` (run 31) shared the machine. An earlier clone of 86d202d, before E's bench reached the sixth place, passed the same 32 steps in 15.3 minutes. Later commits change records and documents only.
 
 ## Release 1.0
 
@@ -127,15 +132,49 @@ D (`clutha_htc_d`) is the B change, the distance cut and the saturation flag, la
 - **Views:** `make STEPPING=c d-views` writes D's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/eco_d/views/`; `doc/integration.rst` has a D section.
 - **CI:** `make ci` passed on a clean clone of commit 52666e5 with an empty HOME: `ci: 23 passed, 0 failed` in 16.3 minutes, with the early sign-off runs of B and D and D's design description, while run 29 shared the machine (an earlier clone of fb6a5d7: 23 passed in 17.0 minutes). Later commits change records and documents only.
 
+## Release 1.3: the E stepping
+
+E (`clutha_htc_e`) keeps six lines a frame (`NUM_PEAKS` = 6) and carries B's distance cut and saturation flag in its RTL, laid out on all layers as a drop-in for A: A's die, pins, macro rows, grid and feed points (`make STEPPING=e ...`, build `build/flow_e`, configuration `signoff/clutha_htc_e.toml`, record `runs/11_e_stepping.rst`, plan in the specification's E stepping section). Its RTL is A's with B's patch and `e/e_stepping.patch`, and its bench B's patched bench with `e/e_bench.patch`; `rtl/` and `tb/` stay as released.
+
+| Target | Required | E | A | Source |
+|---|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.809 ns | +0.982 ns | sign-off, run 31 |
+| hold, fast corner | slack >= 0 | +0.048 ns | +0.089 ns | sign-off, run 31 |
+| modes, APB clock, port budgets | as A | met in both modes (42 of 42 timing items) | met | sign-off, run 31 |
+| throughput | 1,600 and 2 cycles | 1,551 and 2 cycles | 1,551 and 2 | testbench `workload` run of six-line frames, run 31 |
+| cells | about 39,000 placed (estimate), ceiling 78,000 | 35,862 placed, 37,337 at the end, 31,264 synthesized | 33,445 at the end | own counts and sign-off, run 30 |
+| outline | A's die, at most 1,872,600 um2 | 2736.96 x 684.18 um (1,872,573 um2) | the same | sign-off goal and own check, run 31 |
+| starting utilization | what A's outline gives (estimate 60.7%) | 59.73% | 52.02% | floorplan, run 30 |
+| final utilization | at most 70% (A's guard) | 66.06% | 58.53% | own check, run 30 |
+| pins, abstract | equal to A's | equal in 172 pins, 278 shapes, 6 obstructions; antenna figures of 152 pins differ | | own LEF comparison, run 30 |
+| netlist equal to E's RTL | proved | proved; a difference found against K = 6 without the B change | | equivalence checker, run 30 |
+| static IR drop | 2% per rail, A's feed points | 0.13% (1.57 mV) on VDD, 0.12% on VSS, at 65.14 mW, typical corner | 0.115% at 63.8 mW | sign-off, run 31 |
+| spare cells | 2 to 3% | 2.35%, groups by the refit and the register file | 2.29% | own check, run 30 |
+| clock skew and insertion (our targets, slow) | under 250 ps and 2.5 ns | 216 ps and 1.710 ns on `clk` | 125 ps and 1.611 ns | own check, run 30 |
+| global-route overflow | (A: 0) | 3 gcell edges of one track, all with free tracks | 0 | router, run 30 (`signoff/pending`) |
+| DRC with extra rules, LVS | clean | 0 markers with the extra rules, LVS clean, router 0 | clean | sign-off, run 31 |
+| testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.7% and 99.6%; 27 of 30 and 16 of 20 | 99.73%, 99.59%; 27 and 16 | sign-off, run 31 |
+
+- **Verdict:** run 31, `make signoff` at commit 926182f from an empty `build/`, in a clone of its own beside the project's folder (130 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (29 checks), `clutha_htc_b` (30), `clutha_htc_c` (29), `clutha_htc_d` (30) and `clutha_htc_e` (29, the outline goal met) in one pass, the lock check among them. A's and B's final DEF and GDS equal release 1.0's digests, C's release 1.1's, D's release 1.2's and E's release 1.3's, and each comparison failed on a moved cell and point as it must. Every own check of the five passed, each with its run on a bad input. E's figures above are run 31's; those named run 30 are the same in run 31, which rebuilt run 30's layout to the byte.
+- **Release bar:** run 32, `make release` on run 31's build with E's release bar added, was still running at this commit.
+- **First run:** run 30, at commit fa45001 in run 28's build: every E check passed but `record`, which failed because `runs/signoff.csv` held only 3 of E's figures (29 passed). Every own check of E passed.
+- **Released layout:** `runs/release_1.3.sha256` holds the digests of E's final DEF and GDS from run 30's build; a rebuild in a folder of its own and run 31 gave the same bytes. E's leg compares its rebuild with them (`make STEPPING=e e-release-layout`) and shows the comparison failing on a moved cell and a moved point (`e-release-layout-catches`).
+- **Own checks of E**, each seen failing once on a bad input: clock skew and insertion, final utilization, spares and outline (`check-catches`), the floorplan against A's rows and pins (`check-floorplan-catches`), LEF against A's (`e-lef`, with the pins' antenna figures compared apart), equivalence with E's RTL copy (`e-equiv`, and `e-equiv-catches` against six lines without the B change), the flag's order bench (`e-flag`), scan shift through all eight chains and the four-state reset run of E's final netlist, and the views against routed timing.
+- **Cut margin:** E carries the cut in its RTL, so sign-off times it and E keeps no margin at the accumulate enable; the final check reports the slack (5.212 ns) as a note, and the 5.7 ns catch runs for A and C only (design review, E1).
+- **Paths that six lines lengthen** (after routing, A beside): the refit's line-offset select +1.001 ns (A +1.164), the nearest-line select +3.240 ns (+4.598), the peak finder's list merge +0.717 ns (+1.242), E's worst path; no RTL change beyond K was needed (`runs/11_e_stepping.rst`).
+- **Size:** E starts at 59.73% of A's logic area, what A's outline gives E's cells; the specification's 52% is A's and stays met there. E keeps A's 70% guard and ends at 66.06%.
+- **Open:** the global route leaves 3 gcell edges over by one track, all with free tracks, against A's 0; the trials that keep A's router settings found no better (`signoff/pending`, E stepping record). The detailed route is clean. **Weakness found:** the released bench gives a false miss on E at `+test=random +seed=7`, a seed that sign-off does not run, because its allowance for the counters' old value keeps only one of a frame's two possible results; the bench is left as released. E's random run reaches six lines only in some frames.
+- **Views:** `make STEPPING=e views` writes E's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_e/views/`; `doc/integration.rst` has an E section. Power at the slow and fast corners was not computed.
+
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | specification: units, pipeline, sizes, floorplan, clocking, power, test, B stepping |
+| [doc/spec.rst](doc/spec.rst) | specification: units, pipeline, sizes, floorplan, clocking, power, test, the B, D and E steppings |
 | [doc/interface.rst](doc/interface.rst) | ports, registers and every behaviour seen at them |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and covering tests |
 | [doc/integration.rst](doc/integration.rst) | views, outline, power feed, clocks, resets and test for chip integration |
-| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C, `runs/10_d_stepping.rst` for D |
+| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C, `runs/10_d_stepping.rst` for D, `runs/11_e_stepping.rst` for E |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Layout of the repository
@@ -145,10 +184,11 @@ D (`clutha_htc_d`) is the B change, the distance cut and the saturation flag, la
 | `rtl/` | SystemVerilog RTL, top `clutha_htc` |
 | `tb/`, `model/` | self-checking testbench, SRAM models, scan, four-state and clock gate benches, reference model |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | layout flow, one Tcl script per stage, OpenROAD commands; `settings_c.tcl` and `trials/` for the C stepping |
+| `flow/` | layout flow, one Tcl script per stage, OpenROAD commands; `settings_c.tcl` for the C stepping, `settings_e.tcl` and A's pin table `pins_a.txt` for the E stepping, `trials/` for both |
 | `scripts/` | the project's own checks (floorplan, flow, clocks, final figures, views against routed timing, density) and the CI entry |
 | `eco/` | the B change, laid on A (B stepping) or on C (D stepping): RTL and testbench patches, gate mapping, rules (`eco.mk`), base-layer and per-layer XOR, LEF comparison, wire near a window |
-| `signoff/`, `designs/` | sign-off configurations of A (`clutha_htc`), B (`clutha_htc_b`), C (`clutha_htc_c`) and D (`clutha_htc_d`), locked limits, open items (`pending`); the design descriptions of B and D, which point at the patched RTL |
+| `e/` | the E stepping: the RTL patch that makes six lines a frame the default, the testbench patch, and its rules (`e.mk`) |
+| `signoff/`, `designs/` | sign-off configurations of A (`clutha_htc`), B (`clutha_htc_b`), C (`clutha_htc_c`), D (`clutha_htc_d`) and E (`clutha_htc_e`), locked limits, open items (`pending`); the design descriptions of B, D and E, which point at the patched RTL |
 | `tools/` | everything that names a particular tool |
 
 ## Use
@@ -157,18 +197,20 @@ The project needs the installed tools listed in `tools/README.rst`, the IHP SG13
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench, D's design description, the clock gate bench, then the layout of A and, beside it, of C through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off of A, B, C and D |
+| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command for A and, beside it, for E, B's testbench, D's design description, the clock gate bench, then the layout of A and, beside it, of C and E through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off of A, B, C, D and E |
 | `make placed` | synthesis to a stitched global placement |
 | `make views` | the routed A design and its hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make b-views` | the same views of B, from B's routed database, in `build/eco/views/` |
-| `make signoff` | everything from a clean build to GDS, the whole sign-off runs of A, B, C and D with `--record`, every own check of the four, and the comparison of A's and B's layouts with release 1.0, of C's with release 1.1 and of D's with release 1.2 |
+| `make signoff` | everything from a clean build to GDS, the whole sign-off runs of A, B, C, D and E with `--record`, every own check of the five, and the comparison of A's and B's layouts with release 1.0, of C's with release 1.1, of D's with release 1.2 and of E's with release 1.3 |
 | `make STEPPING=c views` | the routed C design and its views in `build/flow_c/views/`; any other target with `STEPPING=c` runs on C |
 | `make STEPPING=c c-trial TRIAL=flow/trials/NAME.tcl`, `make trial-report` | a C floorplan trial, or A's figures, at placement and global route |
 | `make release-layouts` | A's and B's final DEF and GDS against release 1.0's digests |
 | `make STEPPING=c c-release-layout` | C's final DEF and GDS against release 1.1's digests |
-| `make release` | the release bars of A, B, C and D, after `make signoff` |
+| `make release` | the release bars of A, B, C, D and E, after `make signoff` |
 | `make STEPPING=c d-leg` | D's leg of `make signoff`: the B change on C's routed database, only once C matched release 1.1, D's own checks, its sign-off run and the release 1.2 comparison |
 | `make STEPPING=c d d-equiv d-xor d-masks d-lef d-timing d-route-window d-signoff` | the D ECO and its single checks; `make STEPPING=c d-release-layout` compares D with release 1.2 |
+| `make STEPPING=e views`, `make STEPPING=e e-leg` | the routed E design and its views in `build/flow_e/views/`; E's leg of `make signoff`, with E's own checks (`e-equiv`, `e-lef`, `e-flag`, `e-release-layout` and the final, clock, scan and view checks) and its sign-off run |
+| `make STEPPING=e e-trial TRIAL=flow/trials/NAME.tcl` | an E floorplan trial at placement and global route |
 | `make b b-equiv b-xor b-masks b-lef b-signoff` | the B stepping ECO, its equivalence, base-layer and per-layer XOR, LEF comparison and sign-off |
 | `make gating views-check density clock-corners` | the clock gate bench, views against routed timing, metal density, clock latency at every corner |
 | `make scan-shift xcheck` | scan shift through every chain and the four-state reset simulation |
