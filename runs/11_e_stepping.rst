@@ -21,6 +21,10 @@ Runs
      - 926182f
      - ``make signoff`` from an empty ``build/``, in a clone of its own beside the project's folder: A, B, the release 1.0 comparison, C's leg, D's leg, then E's leg, with E's bench reaching the sixth place (130 minutes, exit 0)
      - SIGNOFF PASS for ``clutha_htc`` (29 checks), ``clutha_htc_b`` (30), ``clutha_htc_c`` (29), ``clutha_htc_d`` (30) and ``clutha_htc_e`` (29, the outline goal met); A's, B's, C's, D's and E's layouts equal to releases 1.0 to 1.3; every own check of the five passed. E's 15 figures were written to ``runs/signoff.csv``.
+   * - 32
+     - 926182f
+     - ``make release`` on run 31's build, in the same clone: the release bars of A, B, C, D and E, one whole run after another (92 minutes, exit 0)
+     - SIGNOFF PASS with ``--release`` for ``clutha_htc`` (30 checks), ``clutha_htc_b`` (31), ``clutha_htc_c`` (30), ``clutha_htc_d`` (31) and ``clutha_htc_e`` (30, the lock and the record among them); DRC without the kit's extra rules, which the command leaves out of a release of over 10,000 cells (runs 30 and 31 ran them on E: 0 markers)
 
 Synthesis
 ---------

@@ -276,6 +276,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823 (A), 561,967 (C, D), 643,161 (E)
      - `E stepping <11_e_stepping.rst>`_
+   * - 32
+     - 926182f
+     - ``make release`` on run 31's build: SIGNOFF PASS with ``--release`` for A (30 checks), B (31), C (30), D (31) and E (30), DRC without the extra rules (92 minutes, exit 0)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `E stepping <11_e_stepping.rst>`_
 
 C's and E's floorplan trials are layouts to global route, recorded in their steppings' records by trial name, not numbered.
 

@@ -55,7 +55,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
 - **C and D steppings:** C is signed off (release 1.1) and D, the B change on C, too (release 1.2); see their sections below.
 - **E stepping:** six lines a frame with the B change in its RTL, a drop-in for A, signed off in release 1.3 (below).
-- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31).
+- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31), and run 32 (`make release` at commit 926182f, on run 31's build) for all five, E (30) among them.
 - **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks, and a false miss of the released bench at a seed that sign-off does not run (release 1.3).
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
 - **CI** (`make ci`) passed on a clean clone of commit 926182f with an empty HOME: `ci: 32 passed, 0 failed` in 14.6 minutes (878 s), with E's bench, coverage and mutants beside A's from the start (about 10 minutes) and C's and E's layouts through placement beside A's, while `make signoff` (run 31) shared the machine. An earlier clone of 86d202d, before E's bench reached the sixth place, passed the same 32 steps in 15.3 minutes. Later commits change records and documents only.
@@ -156,7 +156,7 @@ E (`clutha_htc_e`) keeps six lines a frame (`NUM_PEAKS` = 6) and carries B's dis
 | testbench | coverage 90%, mutants 26 of 30 and 14 of 20 | 99.7% and 99.6%; 27 of 30 and 16 of 20 | 99.73%, 99.59%; 27 and 16 | sign-off, run 31 |
 
 - **Verdict:** run 31, `make signoff` at commit 926182f from an empty `build/`, in a clone of its own beside the project's folder (130 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (29 checks), `clutha_htc_b` (30), `clutha_htc_c` (29), `clutha_htc_d` (30) and `clutha_htc_e` (29, the outline goal met) in one pass, the lock check among them. A's and B's final DEF and GDS equal release 1.0's digests, C's release 1.1's, D's release 1.2's and E's release 1.3's, and each comparison failed on a moved cell and point as it must. Every own check of the five passed, each with its run on a bad input. E's figures above are run 31's; those named run 30 are the same in run 31, which rebuilt run 30's layout to the byte.
-- **Release bar:** run 32, `make release` on run 31's build with E's release bar added, was still running at this commit.
+- **Release bar:** run 32, `make release` at commit 926182f on run 31's build (92 minutes, exit 0), gave `SIGNOFF PASS clutha_htc_e` with `--release` (30 checks, the lock and the record among them), beside A (30), B (31), C (30) and D (31). As for the earlier releases, the kit's extra DRC rules were left out, which the command does for a release of over 10,000 cells; runs 30 and 31 ran them on E with 0 markers.
 - **First run:** run 30, at commit fa45001 in run 28's build: every E check passed but `record`, which failed because `runs/signoff.csv` held only 3 of E's figures (29 passed). Every own check of E passed.
 - **Released layout:** `runs/release_1.3.sha256` holds the digests of E's final DEF and GDS from run 30's build; a rebuild in a folder of its own and run 31 gave the same bytes. E's leg compares its rebuild with them (`make STEPPING=e e-release-layout`) and shows the comparison failing on a moved cell and a moved point (`e-release-layout-catches`).
 - **Own checks of E**, each seen failing once on a bad input: clock skew and insertion, final utilization, spares and outline (`check-catches`), the floorplan against A's rows and pins (`check-floorplan-catches`), LEF against A's (`e-lef`, with the pins' antenna figures compared apart), equivalence with E's RTL copy (`e-equiv`, and `e-equiv-catches` against six lines without the B change), the flag's order bench (`e-flag`), scan shift through all eight chains and the four-state reset run of E's final netlist, and the views against routed timing.
