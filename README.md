@@ -58,7 +58,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31), and run 32 (`make release` at commit 926182f, on run 31's build) for all five, E (30) among them.
 - **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks, and a false miss of the released bench at a seed that sign-off does not run (release 1.3).
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
-- **CI** (`make ci`) passed on a clean clone of commit 926182f with an empty HOME: `ci: 32 passed, 0 failed` in 14.6 minutes (878 s), with E's bench, coverage and mutants beside A's from the start (about 10 minutes) and C's and E's layouts through placement beside A's, while `make signoff` (run 31) shared the machine. An earlier clone of 86d202d, before E's bench reached the sixth place, passed the same 32 steps in 15.3 minutes. Later commits change records and documents only.
+- **CI** (`make ci`) passed on a clean clone of commit 6cddb72 with an empty HOME: `ci: 32 passed, 0 failed` in 17.8 minutes (1,068 s), with E's bench, coverage and mutants beside A's from the start and C's and E's layouts through placement beside A's. A clone of 926182f, the commit of runs 31 and 32, passed the same 32 steps in 14.6 minutes while run 31 shared the machine. Later commits change this README only.
 
 ## Release 1.0
 
