@@ -1,9 +1,10 @@
 `timescale 1ns/1ps
-module clutha_gating_tb;
+module clutha_gating_tb #(
+  parameter int NUM_PEAKS = 4          // must equal the stepping's own, which the block keeps
+);
   import clutha_model::*;
   import clutha_tb_pkg::*;
 
-  localparam int NUM_PEAKS = 4;
   localparam real CLK_NS = 8.316;
   localparam real PCLK_NS = 40.0;
   localparam real PCLK_PHASE_NS = 3.0;
@@ -17,19 +18,28 @@ module clutha_gating_tb;
   localparam int QUIET_AFTER = 16;
   localparam int PEAK_STOP_AFTER = 4;
   localparam int SCAN_CYCLES = 512;
+  localparam int RESET_ACTS = 4;        // rst_n acts within three clk cycles, and the gate closes on the next edge
 
   // CONTROLS
   localparam bit [7:0] ADDR_PEAK_THR = 8'h00;
   localparam bit [7:0] ADDR_HIT_THR = 8'h02;
+  localparam bit [7:0] ADDR_SPARE = 8'h04;
   localparam bit [15:0] PEAK_THRESHOLD = 16'h0600;
   localparam bit [15:0] HIT_THRESHOLD = 16'h0008;
+  localparam bit [15:0] PEAK_THRESHOLD_RESET = 16'h0800;
+  localparam bit [15:0] HIT_THRESHOLD_RESET = 16'h0000;
+  localparam bit [15:0] DISTANCE_CUT = 16'h0006;
+
+  // TEST MODE AND RESETS IN TRAFFIC
+  localparam int SCAN_STRETCH = 64;
+  localparam int RESET_WAIT_LIMIT = 4000;
 
   // GATES AND RULES
   localparam int GATES = 10;
   localparam int PEAK = 8;
   localparam int REFIT = 9;
 
-  typedef enum int {QUIET, PEAK_STOP, REFIT_STOP, SCAN_RUN, REFIT_RUN, UNKNOWN, RULES} rule_t;
+  typedef enum int {QUIET, PEAK_STOP, REFIT_STOP, SCAN_RUN, REFIT_RUN, SCAN_OPEN, RESET_HELD, UNKNOWN, RULES} rule_t;
 
   function automatic string gate_name(int gate);
     if (gate < PEAK)
@@ -44,6 +54,8 @@ module clutha_gating_tb;
       REFIT_STOP: return "edge between the last cluster beat and the next hand-over";
       SCAN_RUN:   return "too few edges during the scan";
       REFIT_RUN:  return "too few edges after the hand-over of a frame with a line";
+      SCAN_OPEN:  return "gated clock not following clk while scan_en is high";
+      RESET_HELD: return "edge while rst_n is held, from the fourth clk edge after its fall";
       default:    return "gated clock not low while clk is low";
     endcase
   endfunction
@@ -75,9 +87,8 @@ module clutha_gating_tb;
   logic [7:0]  scan_in = '0;
   wire  [7:0]  scan_out;
 
-  clutha_htc #(
-    .NUM_PEAKS (NUM_PEAKS)
-  ) dut (
+  // No parameter is given, so the block runs with the line count of its stepping, which the bench must share.
+  clutha_htc dut (
     .clk         (clk),
     .pclk        (pclk),
     .rst_n       (rst_n),
@@ -115,14 +126,18 @@ module clutha_gating_tb;
 
   // GATED CLOCKS
   wire [GATES-1:0] gated_clk;
+  wire [GATES-1:0] gate_enable;
   bit  [GATES-1:0] rose = '0;
   int              edges [GATES];
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank_clock
     assign gated_clk[bank] = dut.g_bank[bank].u_update.u_clock_gate.gated_clk;
+    assign gate_enable[bank] = dut.g_bank[bank].u_update.u_clock_gate.enable;
   end
   assign gated_clk[PEAK] = dut.u_peak.u_clock_gate.gated_clk;
   assign gated_clk[REFIT] = dut.u_refit.u_clock_gate.gated_clk;
+  assign gate_enable[PEAK] = dut.u_peak.u_clock_gate.enable;
+  assign gate_enable[REFIT] = dut.u_refit.u_clock_gate.enable;
 
   for (genvar gate = 0; gate < GATES; gate++) begin : g_watch
     always @(posedge gated_clk[gate])
@@ -158,6 +173,43 @@ module clutha_gating_tb;
     $display("MISS bench %s at clk edge %0d (%0.3f ns)", text, edge_number, $realtime);
   endfunction
 
+  // SCAN ENABLE
+  // Each gate is judged a quarter period after the rising clk edge and again in the low phase, with
+  // scan_en and the enable as they stood in the low phase before the edge, when the gate's latch took them.
+  bit scan_open = 1'b0;
+  logic [GATES-1:0] enables_before = '0;
+  int scan_edges = 0;
+  int scan_enable_low [GATES];
+  int scan_enable_high [GATES];
+
+  always @(posedge clk) begin
+    bit open_edge;
+    logic [GATES-1:0] enables;
+    open_edge = scan_open;
+    enables = enables_before;
+    #(CLK_NS / 4.0);
+    if (open_edge) begin
+      scan_edges++;
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gated_clk[gate] !== 1'b1)
+          miss(gate, SCAN_OPEN, $sformatf(", high phase %b, enable %b", gated_clk[gate], enables[gate]));
+        if (enables[gate] === 1'b1)
+          scan_enable_high[gate]++;
+        else
+          scan_enable_low[gate]++;
+      end
+    end
+    #(CLK_NS / 2.0);
+    if (open_edge)
+      for (int gate = 0; gate < GATES; gate++)
+        if (gated_clk[gate] !== 1'b0)
+          miss(gate, SCAN_OPEN, $sformatf(", low phase %b", gated_clk[gate]));
+    if (scan_en !== 1'b0 && scan_en !== 1'b1)
+      bench_miss("scan_en is unknown");
+    scan_open = scan_en === 1'b1;
+    enables_before = gate_enable;
+  end
+
   // FRAMES AS THE PORTS SHOW THEM
   class frame_info;
     int number;
@@ -179,6 +231,10 @@ module clutha_gating_tb;
   bit     peak_stop_armed = 1'b0;
   longint peak_stop_from = 0;
   bit     refit_stop_armed = 1'b0;
+  int     beats_of_cluster = 0;
+  int     held_edges = 0;
+  int     hit_threshold = HIT_THRESHOLD;
+  int     peak_threshold = PEAK_THRESHOLD;
 
   // COVERAGE OF THE RULES
   int quiet_edges = 0;
@@ -187,6 +243,8 @@ module clutha_gating_tb;
   int frames_with_line = 0;
   int frames_without_line = 0;
   int frames_saturated = 0;
+  int most_lines = 0;
+  int reset_edges = 0;
 
   // PORTS BEFORE EACH CLK EDGE
   logic        seen_hit_valid = 1'b0;
@@ -203,8 +261,9 @@ module clutha_gating_tb;
   // when every gate has given its edge and the ports hold their values for the next one.
   always @(negedge clk) begin
     edge_number++;
-    if (rst_n === 1'b1)
+    if (rst_n === 1'b1 && scan_mode === 1'b0)
       observe_edge();
+    observe_reset();
     rose = '0;
     seen_hit_valid = hit_valid;
     seen_hit_ready = hit_ready;
@@ -287,15 +346,33 @@ module clutha_gating_tb;
     end
   endfunction
 
+  // No unit has work while rst_n is held, so every gate stops once the reset has acted, unless scan_en
+  // opens it.
+  function automatic void observe_reset();
+    if (rst_n !== 1'b0) begin
+      held_edges = 0;
+      return;
+    end
+    held_edges++;
+    if (held_edges < RESET_ACTS || scan_open)
+      return;
+    reset_edges++;
+    for (int gate = 0; gate < GATES; gate++)
+      if (rose[gate])
+        miss(gate, RESET_HELD, $sformatf(", edge %0d of the reset", held_edges));
+  endfunction
+
   function automatic void close_frame();
     frame_info frame = new;
-    frame_result result = model.run(rules.hits, HIT_THRESHOLD, PEAK_THRESHOLD, 0, rules.opened - 1);
+    frame_result result = model.run(rules.hits, hit_threshold, peak_threshold, 0, rules.opened - 1);
     frame.number = rules.opened - 1;
     frame.hits = rules.hits.size();
     frame.lines = result.lines;
     frame.clusters_left = result.lines;
     frame.closed_edge = edge_number;
     frames_saturated += result.satvotes > 0;
+    if (result.lines > most_lines)
+      most_lines = result.lines;
     frame.refit_edges = 0;
     foreach (frame.scan_edges[gate])
       frame.scan_edges[gate] = 0;
@@ -331,8 +408,11 @@ module clutha_gating_tb;
       bench_miss("cluster beat while no frame with a line is handed over");
       return;
     end
-    if (seen_clu_last !== 1'b1)
+    if (seen_clu_last !== 1'b1) begin
+      beats_of_cluster++;
       return;
+    end
+    beats_of_cluster = 0;
     frame = sending[0];
     if (number != frame.number || index != frame.lines - frame.clusters_left)
       bench_miss($sformatf("cluster %0d of frame %0d where cluster %0d of frame %0d was expected", index, number,
@@ -346,6 +426,18 @@ module clutha_gating_tb;
     void'(sending.pop_front());
     reference_edge = edge_number;
     refit_stop_armed = 1'b1;
+  endfunction
+
+  // A core reset loses every frame in progress and restarts the frame numbers, and the bank clear that
+  // follows it counts as a hand-over again.
+  function automatic void forget_frames();
+    rules.clear();
+    waiting.delete();
+    sending.delete();
+    cleared = 1'b0;
+    peak_stop_armed = 1'b0;
+    refit_stop_armed = 1'b0;
+    beats_of_cluster = 0;
   endfunction
 
   // HIT SOURCE AND RECEIVER
@@ -384,6 +476,16 @@ module clutha_gating_tb;
     hit_eof = hit_valid && current.eof;
   endfunction
 
+  function automatic void stop_source();
+    offers.delete();
+    have_offer = 1'b0;
+    gap_left = 0;
+    hit_valid = 1'b0;
+    hit_data = '0;
+    hit_sof = 1'b0;
+    hit_eof = 1'b0;
+  endfunction
+
   function automatic void send_hit(hit_t hit, bit sof, bit eof, int gap = 0);
     offers.push_back('{hit: hit, sof: sof, eof: eof, gap: gap});
   endfunction
@@ -400,6 +502,18 @@ module clutha_gating_tb;
       add_track(random, hits, size / (2 * tracks), 300, 1500, 1);
     add_noise(random, hits, size - hits.size(), 0, 200);
     shuffle_hits(random, hits);
+  endfunction
+
+  // tracks over noise with every line that the stepping keeps
+  function automatic void full_frame(ref hit_t hits[$]);
+    for (int tries = 0; tries < 100; tries++) begin
+      frame_result check;
+      line_frame(hits, FRAME_HITS, NUM_PEAKS + 1);
+      check = model.run(hits, hit_threshold, peak_threshold, 0, 0);
+      if (check.lines == NUM_PEAKS)
+        return;
+    end
+    bench_miss($sformatf("no frame of %0d tracks gave %0d lines", NUM_PEAKS + 1, NUM_PEAKS));
   endfunction
 
   // every energy under the hit threshold, so no bin is above zero
@@ -466,21 +580,189 @@ module clutha_gating_tb;
     finish_run();
   end
 
+  // STALE REGISTER
+  // +stale=peak_scan keeps the peak finder's scan flag at its value through each rst_n in traffic, as a
+  // register left out of the reset does.
+  bit   stale_scan = 1'b0;
+  bit   stale_armed = 1'b0;
+  logic stale_value;
+
+  initial begin
+    string name;
+    if ($value$plusargs("stale=%s", name)) begin
+      if (name == "peak_scan")
+        stale_scan = 1'b1;
+      else
+        bench_miss($sformatf("no register is known as %s", name));
+    end
+  end
+
+  always @(negedge dut.core_rst_n)
+    if (stale_scan && stale_armed) begin
+      stale_value = dut.u_peak.scanning_q;
+      force dut.u_peak.scanning_q = stale_value;
+    end
+
+  always @(posedge dut.core_rst_n)
+    if (stale_scan && stale_armed) begin
+      release dut.u_peak.scanning_q;
+      stale_armed = 1'b0;
+    end
+
+  // RESETS
+  // Resets change after the source's own drive, so that no hit is offered once rst_n is low.
+  task automatic assert_resets(bit core, bit registers);
+    @(posedge clk);
+    #(2.0 * DRIVE_NS);
+    if (core) begin
+      rst_n = 1'b0;
+      stop_source();
+      forget_frames();
+    end
+    if (registers)
+      presetn = 1'b0;
+  endtask
+
+  task automatic release_resets();
+    @(posedge clk);
+    #(2.0 * DRIVE_NS);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  // TEST MODE
+  // scan_mode changes only under both resets, which act directly while it is high. The clear pass that
+  // starts at their release keeps the enables of the banks and the peak finder high in the first stretch,
+  // and every enable is low in the second.
+  task automatic scan_stretch();
+    repeat (SCAN_STRETCH) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+      scan_en = 1'b1;
+      scan_in = 8'(random.range(0, 255));
+    end
+    @(posedge clk);
+    #(DRIVE_NS);
+    scan_en = 1'b0;
+    scan_in = '0;
+  endtask
+
+  task automatic test_mode();
+    wait_idle(20);
+    assert_resets(1'b1, 1'b1);
+    #(RESET_NS);
+    scan_mode = 1'b1;
+    #(RESET_NS);
+    release_resets();
+    repeat (8) @(posedge clk);
+    scan_stretch();
+    repeat (640) @(posedge clk);
+    scan_stretch();
+    repeat (8) @(posedge clk);
+    assert_resets(1'b1, 1'b1);
+    #(RESET_NS);
+    scan_mode = 1'b0;
+    #(RESET_NS);
+    release_resets();
+    wait_cleared();
+
+    // presetn has put the controls back to their reset values
+    peak_threshold = PEAK_THRESHOLD_RESET;
+    hit_threshold = HIT_THRESHOLD_RESET;
+  endtask
+
+  // RESETS IN TRAFFIC
+  typedef enum int {FRAME_OPEN, SCAN_RUNNING, CLUSTER_OUT} moment_t;
+
+  int resets_checked = 0;
+
+  function automatic string moment_text(moment_t moment);
+    case (moment)
+      FRAME_OPEN:   return "with a frame open";
+      SCAN_RUNNING: return "with a peak scan running";
+      default:      return "with a cluster going out";
+    endcase
+  endfunction
+
+  function automatic bit reached(moment_t moment);
+    case (moment)
+      FRAME_OPEN:   return rules.open && rules.hits.size() >= FRAME_HITS / 2;
+      SCAN_RUNNING: return waiting.size() > 0 && dut.u_peak.scanning_q === 1'b1 && dut.u_peak.issue_count_q >= 10'd128;
+      default:      return sending.size() > 0 && beats_of_cluster > 0;
+    endcase
+  endfunction
+
+  // Each reset is followed by a frame with lines and a quiet period, whose edges are counted apart.
+  task automatic reset_in_traffic(bit core, moment_t moment);
+    hit_t hits [$];
+    int waited = 0;
+    int quiet_before;
+    int peak_stop_before;
+    int refit_stop_before;
+    int lines_before;
+    longint reset_edge;
+    string name = core ? "rst_n" : "presetn";
+
+    ready_percent = (moment == CLUSTER_OUT) ? 25 : 100;
+    line_frame(hits, FRAME_HITS, 3);
+    send_frame(hits);
+    while (!reached(moment)) begin
+      @(posedge clk);
+      if (++waited > RESET_WAIT_LIMIT) begin
+        bench_miss($sformatf("no moment %s came for the reset of %s", moment_text(moment), name));
+        finish_run();
+      end
+    end
+
+    stale_armed = core;
+    assert_resets(core, !core);
+    reset_edge = edge_number;
+    #(RESET_NS);
+    release_resets();
+    if (core)
+      wait_cleared();
+    quiet_before = quiet_edges;
+    peak_stop_before = peak_stop_edges;
+    refit_stop_before = refit_stop_edges;
+    lines_before = frames_with_line;
+
+    line_frame(hits, FRAME_HITS, 2);
+    send_frame(hits);
+    wait_idle(100);
+    ready_percent = 100;
+    $display("reset of %s %s at clk edge %0d, after it: %0d edges in quiet periods, %0d of the peak finder, %0d of the refit, frames with a line %0d",
+             name, moment_text(moment), reset_edge, quiet_edges - quiet_before, peak_stop_edges - peak_stop_before,
+             refit_stop_edges - refit_stop_before, frames_with_line - lines_before);
+    if (quiet_edges == quiet_before || peak_stop_edges == peak_stop_before || refit_stop_edges == refit_stop_before
+        || frames_with_line == lines_before)
+      bench_miss($sformatf("a rule was left unchecked after the reset of %s %s", name, moment_text(moment)));
+    resets_checked++;
+  endtask
+
   // RESULT
   function automatic void finish_run();
     int failed = bench_misses;
+    int least_open = scan_enable_low[0];
     $display("edges checked: %0d in quiet periods, %0d of the peak finder after a hand-over, %0d of the refit after a last beat",
              quiet_edges, peak_stop_edges, refit_stop_edges);
     $display("frames handed over: %0d with a line, %0d without, %0d with a saturating vote", frames_with_line, frames_without_line,
              frames_saturated);
+    foreach (scan_enable_low[gate])
+      if (scan_enable_low[gate] < least_open)
+        least_open = scan_enable_low[gate];
+    $display("scan_en: %0d edges checked, with the enable low at %0d gates' edges and high at %0d", scan_edges,
+             scan_enable_low.sum(), scan_enable_high.sum());
+    $display("rst_n held: %0d edges checked", reset_edges);
+    $display("resets in traffic: %0d checked, most lines in a frame: %0d of %0d", resets_checked, most_lines, NUM_PEAKS);
     for (int gate = 0; gate < GATES; gate++)
-      $display("%s: %0d edges", gate_name(gate), edges[gate]);
+      $display("%s: %0d edges, %0d with scan_en high and the enable low", gate_name(gate), edges[gate], scan_enable_low[gate]);
     foreach (sending[n])
       if (sending[n].refit_edges < sending[n].hits)
         miss(REFIT, REFIT_RUN, $sformatf(", %0d edges for the %0d hits of frame %0d, whose clusters never all came",
                                          sending[n].refit_edges, sending[n].hits, sending[n].number));
     if (quiet_edges == 0 || peak_stop_edges == 0 || refit_stop_edges == 0 || frames_with_line == 0 || frames_without_line == 0
-        || frames_saturated == 0) begin
+        || frames_saturated == 0 || scan_enable_high.sum() == 0 || least_open == 0
+        || resets_checked < 6 || reset_edges == 0 || most_lines < NUM_PEAKS) begin
       bench_miss("the run left a rule unchecked");
       failed++;
     end
@@ -506,6 +788,10 @@ module clutha_gating_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       random = new(seed);
       ready_random = new(seed + 1);
+    end
+    if (dut.NUM_PEAKS != NUM_PEAKS) begin
+      bench_miss($sformatf("the block keeps %0d lines a frame and the bench %0d", dut.NUM_PEAKS, NUM_PEAKS));
+      finish_run();
     end
 
     // resets and controls
@@ -559,6 +845,23 @@ module clutha_gating_tb;
     line_frame(hits, FRAME_HITS, 2);
     send_frame(hits, 5);
     wait_idle(200);
+
+    // every line of the stepping, with a distance cut that A ignores
+    apb_write(ADDR_SPARE, DISTANCE_CUT);
+    full_frame(hits);
+    send_frame(hits);
+    full_frame(hits);
+    send_frame(hits, 10);
+    wait_idle(200);
+
+    // scan shift between two resets, which leave the controls at their reset values
+    test_mode();
+
+    // each domain reset alone in traffic
+    for (int moment = FRAME_OPEN; moment <= CLUSTER_OUT; moment++) begin
+      reset_in_traffic(1'b1, moment_t'(moment));
+      reset_in_traffic(1'b0, moment_t'(moment));
+    end
 
     finish_run();
   end
