@@ -61,37 +61,72 @@ xcheck-catches:
 	@echo "xcheck-catches PASS: a 20 ns reset leaves apb_pready unknown"
 
 # CLOCK GATING
-# The gate bench runs on A's RTL and on B's patched copy. The ECO include, read after this file,
-# sets the copy's path, so the prerequisites below are expanded a second time.
+# The gate bench runs on A's RTL and on the patched copies of B and E. The ECO and E includes, read after
+# this file, set the copies' paths, so the prerequisites below are expanded a second time. The bench takes
+# the stepping's line count as a parameter and stops when the block keeps another.
 GATING_BUILD := build/gating
 GATING_BENCH := tb/gating/clutha_gating_tb.sv
+GATING_STEPPINGS := a b
 GATING_OPEN := bank7:bank7 bank6_busy:bank6 peak:peak
+gating_copies = $(if $(filter b,$(GATING_STEPPINGS)),$(B_RTL)/patched) $(if $(filter e,$(GATING_STEPPINGS)),$(E_COPY)/patched)
+
+# Sets files and peaks for the stepping in $(1), a shell word.
+define gating_stepping
+case $(1) in \
+	    a) files="$(A_RTL_FILES)"; peaks=4 ;; \
+	    b) files="$(B_RTL_FILES)"; peaks=4 ;; \
+	    e) files="$(patsubst rtl/%,$(E_COPY)/rtl/%,$(A_RTL_FILES))"; peaks=6 ;; \
+	    *) echo "gating: no stepping $(1)"; exit 1 ;; \
+	esac
+endef
 
 .PHONY: gating gating-catches
 .SECONDEXPANSION:
 
-gating: $$(B_RTL)/patched
+gating: $$(gating_copies)
 	@mkdir -p $(GATING_BUILD); status=0; \
-	for stepping in a b; do \
-	    files="$(RTL_FILES)"; [ $$stepping = b ] && files="$(B_RTL_FILES)"; \
+	for stepping in $(GATING_STEPPINGS); do \
+	    $(call gating_stepping,$$stepping); \
 	    log=$(GATING_BUILD)/$$stepping.log; \
-	    $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,); \
-	    grep -E '^(MISS|GATING|edges checked|frames handed)' $$log; \
+	    $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,-G NUM_PEAKS=$$peaks); \
+	    grep -E '^(MISS|GATING|edges checked|frames handed|scan_en|rst_n held|resets in traffic|reset of)' $$log; \
 	    if grep -q '^GATING PASS' $$log; then echo "gating PASS: $$stepping"; \
 	    else echo "gating FAIL: $$stepping"; status=1; fi; \
 	done; exit $$status
 
-# Each gate held open must fail on both steppings with a MISS that names it.
-gating-catches: $$(B_RTL)/patched
+# Each gate held open must fail with a MISS that names it. A copy of the gate cell whose test enable is tied
+# low must fail the scan_en rule at all ten gates, and a peak finder whose scan flag misses rst_n must fail
+# the rule for the held reset.
+gating-catches: $$(gating_copies)
 	@mkdir -p $(GATING_BUILD); status=0; \
-	for stepping in a b; do \
-	    files="$(RTL_FILES)"; [ $$stepping = b ] && files="$(B_RTL_FILES)"; \
+	for stepping in $(GATING_STEPPINGS); do \
+	    $(call gating_stepping,$$stepping); \
 	    for pair in $(GATING_OPEN); do \
 	        open=$${pair%%:*}; gate=$${pair##*:}; log=$(GATING_BUILD)/$${stepping}_$$open.log; \
-	        $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,+open=$$open); \
+	        $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,-G NUM_PEAKS=$$peaks +open=$$open); \
 	        if grep -q '^GATING FAIL' $$log && ! grep -q '^GATING PASS' $$log && grep -q "^MISS $$gate " $$log; then \
 	            echo "gating-catches PASS: $$stepping +open=$$open"; \
 	        else echo "gating-catches FAIL: $$stepping +open=$$open"; status=1; fi; \
 	        grep "^$$gate: .* misses" $$log; \
 	    done; \
+	    folder=$(GATING_BUILD)/$${stepping}_no_test_enable; log=$$folder.log; mkdir -p $$folder; \
+	    cell=$$(echo $$files | tr ' ' '\n' | grep '/clutha_clock_gate\.sv$$'); \
+	    sed 's/\.SCE *(test_enable)/.SCE  (1'"'"'b0)/' $$cell > $$folder/clutha_clock_gate.sv; \
+	    if cmp -s $$cell $$folder/clutha_clock_gate.sv; then \
+	        echo "gating-catches FAIL: $$stepping, the test enable of $$cell was not found"; status=1; \
+	    else \
+	        tied=$$(echo $$files | tr ' ' '\n' | sed "s#.*/clutha_clock_gate\.sv\$$#$$folder/clutha_clock_gate.sv#"); \
+	        $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$tied,$$log,-G NUM_PEAKS=$$peaks); \
+	        gates=$$(grep -c ': [0-9]* misses of the rule: gated clock not following clk while scan_en is high' $$log); \
+	        if grep -q '^GATING FAIL' $$log && ! grep -q '^GATING PASS' $$log && [ "$$gates" -eq 10 ]; then \
+	            echo "gating-catches PASS: $$stepping, test enable tied low"; \
+	        else echo "gating-catches FAIL: $$stepping, test enable tied low ($$gates gates missed)"; status=1; fi; \
+	        grep -m 1 '^MISS .* while scan_en is high' $$log; \
+	    fi; \
+	    log=$(GATING_BUILD)/$${stepping}_stale_scan.log; \
+	    $(call gate_sim,clutha_gating_tb,$(GATING_BENCH),$$files,$$log,-G NUM_PEAKS=$$peaks +stale=peak_scan); \
+	    if grep -q '^GATING FAIL' $$log && ! grep -q '^GATING PASS' $$log && grep -q '^MISS peak edge while rst_n is held' $$log; then \
+	        echo "gating-catches PASS: $$stepping +stale=peak_scan"; \
+	    else echo "gating-catches FAIL: $$stepping +stale=peak_scan"; status=1; fi; \
+	    grep '^peak: .* misses' $$log; \
 	done; exit $$status
