@@ -8,7 +8,7 @@ E_COPY := $(E_LEG)/rtl_e
 E_BENCH_COPY := $(E_LEG)/tb_e
 E_LOGS := $(E_LEG)/checks
 
-.PHONY: e-rtl e-flag e-flag-catches e-equiv e-equiv-catches e-lef e-lef-catches e-release-layout \
+.PHONY: e-rtl e-flag e-flag-catches e-gating e-equiv e-equiv-catches e-lef e-lef-catches e-release-layout \
     e-release-layout-catches e-leg
 
 # PATCHED COPIES
@@ -52,6 +52,11 @@ e-flag-catches: $(E_COPY)/patched | $(E_LOGS)
 	    && grep -q '^BENCH PASS' $(E_LOGS)/flag_catch.log )
 	grep -q '^BENCH FAIL' $(E_LOGS)/flag_catch.log
 	@echo "e-flag-catches PASS: the bench fails on a register file whose clear wins"
+
+# CLOCK GATING
+# The gate bench and its catches on E's RTL copy, with six lines a frame and B's keep-open term in the refit.
+e-gating:
+	$(MAKE) --no-print-directory gating gating-catches GATING_STEPPINGS=e GATING_BUILD=$(E_LEG)/gating
 
 # EQUIVALENCE
 # E's routed netlist against E's RTL copy, with scan held off and the scan outputs left out as in A.
@@ -116,8 +121,8 @@ e-release-layout-catches: $(E_LEG)/final.gds
 
 # E'S LEG OF MAKE SIGNOFF
 # A clean build of its own from the patched RTL to GDS and views, the whole sign-off run of clutha_htc_e,
-# and E's own checks on its final layout, netlist and RTL copy. It needs nothing of C or D; the LEF
-# comparison reads A's abstract from A's leg.
+# and E's own checks on its final layout, netlist and RTL copy, the clock gate bench among them. It needs
+# nothing of C or D; the LEF comparison reads A's abstract from A's leg.
 e-leg:
 	@[ "$(STEPPING)" = e ] || { echo "e-leg: run as make STEPPING=e e-leg"; exit 1; }
 	rm -rf $(SYNTH_BUILD) $(VIEWS) $(BUILD)/*.inputs $(BUILD)/*.odb $(E_COPY) $(E_BENCH_COPY)
@@ -128,5 +133,5 @@ e-leg:
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) views-check views-check-catches density || status=1; \
-	    $(MAKE) e-equiv e-equiv-catches e-lef e-lef-catches e-flag e-flag-catches || status=1; \
+	    $(MAKE) e-equiv e-equiv-catches e-lef e-lef-catches e-flag e-flag-catches e-gating || status=1; \
 	    $(MAKE) e-release-layout e-release-layout-catches || status=1; exit $$status

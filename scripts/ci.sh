@@ -48,8 +48,9 @@ count_leg() {
 }
 
 # E SOURCES
-# E's patched RTL and bench, its design description, testbench, coverage and mutants, beside A's.
-e_sources="make STEPPING=e e-rtl|signoff run signoff/clutha_htc_e.toml --only design,bench,coverage,mutants --out build/signoff_ci_e"
+# E's patched RTL and bench, its design description, testbench, coverage and mutants, and the clock gate
+# bench with its catches on E's RTL, beside A's.
+e_sources="make STEPPING=e e-rtl|signoff run signoff/clutha_htc_e.toml --only design,bench,coverage,mutants --out build/signoff_ci_e|make STEPPING=e e-gating"
 leg e_sources "$e_sources" &
 e_sources_leg=$!
 
