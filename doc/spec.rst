@@ -237,7 +237,7 @@ Each gated unit's clock gives an edge only while the unit has work, and stops ot
      - from the hand-over to the edge after its done flag
      - in a quiet period, and from the transfer of the frame's last cluster beat until the next hand-over
 
-A quiet period starts 16 ``clk`` cycles after the latest of the last hand-over, the transfer of the last cluster beat and the last hit transfer, while no frame is open and no frame waits for its scan, and lasts until the next hit transfer. After ``rst_n`` the end of the clear pass counts as a hand-over. During a frame each gate must also give edges: the banks and the peak finder during the scan, the refit after a hand-over of a frame with a line. With ``scan_en`` high every gate is open.
+A quiet period starts 16 ``clk`` cycles after the latest of the last hand-over, the transfer of the last cluster beat and the last hit transfer, while no frame is open and no frame waits for its scan, and lasts until the next hit transfer. After ``rst_n`` the end of the clear pass counts as a hand-over. During a frame each gate must also give edges: the banks and the peak finder during the scan, the refit after a hand-over of a frame with a line. With ``scan_en`` high every gate is open, whatever its enable. While ``rst_n`` is held no unit has work, so every gate stops from the fourth ``clk`` edge after its fall, because the reset acts within three cycles and the gate closes on the next edge.
 
 Port budgets
 ~~~~~~~~~~~~
