@@ -62,7 +62,7 @@ export SYNTH_INCLUDES := $(RTL_INCLUDES)
 .PHONY: all synth floorplan scan pdn spares place stitch placed timing-place check-floorplan \
     check-floorplan-catches check-flow equiv early ci ci-flow picture clean FORCE \
     cts groute droute final routed gds views timing-final check-clock check-final check-catches \
-    power-sources signoff picture-final clock-corners release
+    power-sources power-corners power-corners-catches signoff picture-final clock-corners release
 .DELETE_ON_ERROR:
 
 all: placed
@@ -294,6 +294,52 @@ check-margin-catches: $(BUILD)/final.odb $(FINAL_SPEF)
 power-sources: $(BUILD)/final.odb
 	CHECK_DEF=$(BUILD)/final.def $(call layout,scripts/power_sources.tcl,$(LOGS)/power_sources.log)
 	sed -n '/^\[power\]/,$$p' $(LOGS)/power_sources.log
+
+# POWER BY CORNER
+# Power by group at the slow and fast corners on the routed layout, with the workload's activity from the
+# level's sign-off run and the parasitics of each corner, beside that run's own typical figure.
+POWER_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SIGNOFF_RUN := $(if $(filter a,$(STEPPING)),build/signoff_full,build/signoff_$(STEPPING))
+power_spefs = $(foreach corner,$(POWER_CORNERS),$(1)/$(TOP)_$(corner).spef)
+
+# The script runs in OpenROAD, whose timer sign-off uses. The router's own power report gave about 2 uW
+# less internal power per register, 57.7 mW against sign-off's 63.8 mW for A at the typical corner.
+# $(1): corner, $(2): final DEF, $(3): SPEF, $(4): activity file, $(5): log folder, $(6): log file
+power_run = POWER_CORNER=$(1) POWER_DEF=$(2) POWER_SPEF=$(3) POWER_ACTIVITY=$(4) POWER_LOGS=$(5) \
+    openroad -exit -no_splash -no_init scripts/power_corners.tcl > $(6) 2>&1
+
+# $(1): final DEF, $(2): views folder, $(3): sign-off run folder, $(4): log folder
+power_by_corner = for corner in $(POWER_CORNERS); do \
+        $(call power_run,$$corner,$(1),$(2)/$(TOP)_$$corner.spef,$(3)/activity/activity.tcl,$(4),$(4)/power_$$corner.log) \
+            || { grep '^MISS' $(4)/power_$$corner.log; exit 1; }; \
+    done; \
+    $(PYTHON_EXE) scripts/power_table.py $(3)/report.json $(foreach corner,$(POWER_CORNERS),$(4)/power_$(corner).log) \
+        > $(4)/power_corners.txt; status=$$?; cat $(4)/power_corners.txt; exit $$status
+
+power-corners: $(BUILD)/final.odb $(call power_spefs,$(VIEWS)) | $(LOGS)
+	$(call power_by_corner,$(BUILD)/final.def,$(VIEWS),$(SIGNOFF_RUN),$(LOGS))
+
+# The run must fail without the corner's parasitics and on an activity file without the vote unit, and the
+# table on a corner log with its clock group left out or a figure that is not a number.
+POWER_CATCH := $(BUILD)/power_catch
+POWER_SLOW_LOG := $(LOGS)/power_slow_1p08V_125C.log
+POWER_FAST_LOG := $(LOGS)/power_fast_1p32V_m40C.log
+power-corners-catches: power-corners
+	rm -rf $(POWER_CATCH) && mkdir -p $(POWER_CATCH)
+	! $(call power_run,slow_1p08V_125C,$(BUILD)/final.def,$(POWER_CATCH)/missing.spef,$(SIGNOFF_RUN)/activity/activity.tcl,$(POWER_CATCH),$(POWER_CATCH)/no_spef.log)
+	grep '^MISS parasitics .*missing.spef is not readable' $(POWER_CATCH)/no_spef.log
+	grep -v '^set "::so::activity(u_vote\.' $(SIGNOFF_RUN)/activity/activity.tcl > $(POWER_CATCH)/activity.tcl
+	! $(call power_run,slow_1p08V_125C,$(BUILD)/final.def,$(VIEWS)/$(TOP)_slow_1p08V_125C.spef,$(POWER_CATCH)/activity.tcl,$(POWER_CATCH),$(POWER_CATCH)/no_vote.log)
+	grep '^MISS activity has no entry for [0-9]* pins, first u_vote' $(POWER_CATCH)/no_vote.log
+	sed '/^power clock /d' $(POWER_SLOW_LOG) > $(POWER_CATCH)/no_clock.log
+	! $(PYTHON_EXE) scripts/power_table.py $(SIGNOFF_RUN)/report.json $(POWER_CATCH)/no_clock.log $(POWER_FAST_LOG) \
+	    > $(POWER_CATCH)/no_clock.txt
+	grep '^MISS .*no figure for clock' $(POWER_CATCH)/no_clock.txt
+	sed 's/^power macro .*/power macro nan mW/' $(POWER_FAST_LOG) > $(POWER_CATCH)/nan.log
+	! $(PYTHON_EXE) scripts/power_table.py $(SIGNOFF_RUN)/report.json $(POWER_SLOW_LOG) $(POWER_CATCH)/nan.log \
+	    > $(POWER_CATCH)/nan.txt
+	grep '^MISS .*unparsed line: power macro nan mW' $(POWER_CATCH)/nan.txt
+	@echo "power-corners-catches PASS: a missing SPEF, a partial activity file, a missing group and an unparsed figure fail"
 
 # VIEWS AGAINST THE LAYOUT
 # The slow-corner Liberty views read back at a few ports of each interface, against the routed layout

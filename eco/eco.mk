@@ -29,7 +29,7 @@ ECO_LOGS := $(ECO)/logs
 
 .PHONY: $(E) $(E)-rtl $(E)-synth $(E)-flag $(E)-flag-catches $(E)-equiv $(E)-equiv-catches $(E)-xor $(E)-xor-catches $(E)-timing \
     $(E)-timing-catches $(E)-signoff $(E)-gates-catches $(E)-views $(E)-lef $(E)-lef-catches $(E)-masks \
-    $(E)-masks-catches $(E)-placed $(E)-early
+    $(E)-masks-catches $(E)-placed $(E)-early $(E)-power-corners
 
 $(E): $(ECO_FINAL).gds $(B_NETLIST) $(B_BENCH)/tb/clutha_htc_tb.sv
 
@@ -122,6 +122,11 @@ $(eco_view_files) &: $(ECO_FINAL).odb $(ECO_FINAL).gds flow/extract.tcl flow/tim
 	mv $(ECO_STAGE)/views $(ECO_VIEWS)
 
 $(E)-views: $(eco_view_files)
+
+# POWER BY CORNER
+# The base's power run on the changed layout, with the activity of the stepping's own sign-off run.
+$(E)-power-corners: $(ECO_FINAL).odb $(call power_spefs,$(ECO_VIEWS)) | $(ECO_LOGS)
+	$(call power_by_corner,$(ECO_FINAL).def,$(ECO_VIEWS),$(ECO)/signoff_$(E),$(ECO_LOGS))
 
 # ABSTRACT
 # The changed stepping's LEF must equal its base's in every pin, shape and obstruction. Only comments are
