@@ -112,7 +112,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
      end else if (!address_fails(address) && address <= ADDR_SPARE && presetn) begin
        real now = $realtime;
        real settles = rst_n ? now + CROSSING_NS : FOREVER_NS;
-@@ -2067,6 +2128,310 @@
+@@ -2067,6 +2128,316 @@
      send_frame(hits);
    endtask
  
@@ -274,11 +274,16 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +  endfunction
 +
 +  // A write of 1 to STATUS with its setup phase ending on P(write_edge) after a saturating snapshot's S
-+  // clears on the next edge, and the set lands on P5, the edge after the counters change. The write is
-+  // followed back to back by a read, then by a clear that no set meets and a second read.
-+  task automatic flag_order(hit_t loud[$], int write_edge, bit wanted);
++  // clears on the next edge, and the set lands on the edge after the counters change, P5 (P5 or P6 with
++  // +sync_late). A clear on the set's edge or before it leaves the flag set, and one on an edge that the
++  // set may take or not leaves either value. The write is followed back to back by a read, then by a
++  // clear that no set meets and a second read.
++  task automatic flag_order(hit_t loud[$], int write_edge);
 +    bit [15:0] value;
 +    bit failed;
++    bit wanted = write_edge <= EDGE_NEW;
++    bit either = write_edge > EDGE_NEW && write_edge <= edge_latest;
++    string set_edges = (edge_latest > EDGE_NEW) ? $sformatf("P%0d or P%0d", EDGE_NEW + 1, edge_latest + 1) : $sformatf("P%0d", EDGE_NEW + 1);
 +    for (int tries = 0; tries < 4; tries++) begin
 +      real first_edge_ns;
 +      apb_write(ADDR_STATUS, 16'h0001);
@@ -297,10 +302,12 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +      if (edge_of(apb_setup_ns, first_edge_ns) != write_edge)
 +        miss($sformatf("the clear meant for P%0d ended its setup phase on P%0d", write_edge, edge_of(apb_setup_ns, first_edge_ns)));
 +      apb_transfer(1'b0, ADDR_STATUS, 16'h0, value, failed, 1'b1, 1'b1);
-+      if (value !== {15'h0000, wanted})
-+        miss($sformatf("STATUS reads %h after a clear with its setup phase ending on P%0d, against the set on P5; expected %h",
-+                       value, write_edge, {15'h0000, wanted}));
-+      note_flag_known(wanted, first_edge_ns + 4 * PCLK_NS);
++      if (either ? value[15:1] !== 15'h0000 || $isunknown(value[0]) : value !== {15'h0000, wanted})
++        miss($sformatf("STATUS reads %h after a clear with its setup phase ending on P%0d, against the set on %s; expected %s",
++                       value, write_edge, set_edges, either ? "0000 or 0001" : $sformatf("%h", {15'h0000, wanted})));
++      if (edge_latest > EDGE_NEW)
++        $display("flag order: a clear with its setup phase ending on P%0d leaves STATUS at %h", write_edge, value);
++      note_flag_known(value[0], first_edge_ns + edge_latest * PCLK_NS);
 +      apb_transfer(1'b1, ADDR_STATUS, 16'h0001, value, failed, 1'b1, 1'b1);
 +      apb_transfer(1'b0, ADDR_STATUS, 16'h0, value, failed, 1'b1, 1'b0);
 +      apb_lock.put(1);
@@ -398,9 +405,8 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
 +    end
 +
 +    // a clear on the edge before the set, on the set's own edge, where the set wins, and after it
-+    flag_order(loud, 3, 1'b1);
-+    flag_order(loud, 4, 1'b1);
-+    flag_order(loud, 5, 1'b0);
++    for (int write_edge = EDGE_NEW - 1; write_edge <= edge_latest + 1; write_edge++)
++      flag_order(loud, write_edge);
 +
 +    // presetn alone clears the flag; rst_n alone keeps it
 +    send_frame(loud);
@@ -423,7 +429,7 @@ diff -ru a/tb/clutha_htc_tb.sv b/tb/clutha_htc_tb.sv
    // MAIN
    initial begin
      real watchdog_ns;
-@@ -2113,10 +2478,18 @@
+@@ -2113,10 +2484,18 @@
        "reset_core": test_reset_core();
        "reset_apb":  test_reset_apb();
        "reset_min":  test_reset_min();

@@ -870,6 +870,16 @@ module clutha_htc_tb;
   localparam int EDGE_READS = 6;
   localparam real SAME_INSTANT_NS = 0.0005;
 
+  // With +sync_late the synchronizers may take one edge more than simulation gives, so the counters may
+  // still change on P5, reads on P4 may return either snapshot, and only reads from P5 on must be new.
+  int edge_latest = EDGE_NEW;  // last edge on which the counters may change
+  int edge_either_old = 0;
+  int edge_either_new = 0;
+
+  initial
+    if ($test$plusargs("sync_late"))
+      edge_latest = EDGE_NEW + 1;
+
   bit edge_checks = 1'b0;
   bit [COUNTERS-1:0] edge_required = '0;  // registers that the run must judge on each of P1 to P3
   int edge_judged = 0;
@@ -1046,6 +1056,14 @@ module clutha_htc_tb;
         if (!value_in(values[n], old_values[index]))
           miss($sformatf("%s read with its setup phase ending on P%0d after frame %0d was handed over gives %0d; the old snapshot holds %s, the new one %s",
                          counter_names[index], edges[n], frame.number, values[n], values_text(old_values[index]), values_text(new_values[index])));
+      end else if (edges[n] < edge_latest) begin
+        if (value_in(values[n], old_values[index]))
+          edge_either_old++;
+        else if (value_in(values[n], new_values[index]))
+          edge_either_new++;
+        else
+          miss($sformatf("%s read with its setup phase ending on P%0d after frame %0d was handed over gives %0d; the old snapshot holds %s, the new one %s",
+                         counter_names[index], edges[n], frame.number, values[n], values_text(old_values[index]), values_text(new_values[index])));
       end else begin
         edge_new_reads[index]++;
         if (!value_in(values[n], new_values[index]))
@@ -1065,6 +1083,9 @@ module clutha_htc_tb;
     end
     $display("snapshot edge: %0d hand-overs judged; skipped %0d for a pclk edge at S, %0d for a busy bus, %0d unsettled, %0d alike; %0d reads on P4 or later; old reads on P1 P2 P3:%s",
              edge_judged, edge_on_s, edge_busy, edge_unsettled, edge_alike, new_reads, counts.substr(0, counts.len() - 2));
+    if (edge_latest > EDGE_NEW)
+      $display("snapshot edge, late synchronizer: %0d reads on P%0d gave the old snapshot and %0d the new one; %0d reads on P%0d or later",
+               edge_either_old, EDGE_NEW, edge_either_new, new_reads, edge_latest);
     foreach (counter_names[index])
       for (int phase = 1; phase <= 3; phase++)
         if (edge_required[index] && edge_old_reads[index][phase - 1] == 0)
