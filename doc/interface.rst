@@ -394,7 +394,7 @@ The register file is an APB slave of 16-bit registers at even byte addresses. Ev
 Controls
 ~~~~~~~~
 
-A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stage takes the control that it uses when it takes its frame: the hit threshold when the frame opens, the peak threshold when its scan starts, and the spare register when its list is handed to the refit. A frame therefore sees one value of each control, even when a write lands in the middle of it. A write reaches the core within 300 ns. When several writes follow each other faster than that, the core may skip the intermediate values, but it always ends with the last value written.
+A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stage takes the control that it uses when it takes its frame: the hit threshold when the frame opens, the peak threshold when its scan starts, and the spare register when its list is handed to the refit. A frame therefore sees one value of each control, even when a write lands in the middle of it. A write reaches the core within 300 ns. The longest case is a write that waits for the acknowledge of the send before it, which takes at most 144.9 ns, and 193.3 ns with synchronizers that each take one edge more than simulation gives. When several writes follow each other faster than that, the core may skip the intermediate values, but it always ends with the last value written.
 
 Counters
 ~~~~~~~~
@@ -407,6 +407,7 @@ The edge on which the counters change is defined at the ports:
 - Let P1 be the first ``pclk`` rising edge after S, P2 the next, and so on. All five counters change together, on one ``pclk`` edge: P4 when the first synchronizer stage takes the toggle on P1, as it always does in a simulation without timing, and P5 when P1 falls inside that stage's setup and hold window.
 - A read returns the counter as it stands just after the ``pclk`` edge that ends the read's setup phase (the first edge that samples ``psel`` high with ``penable`` low).
 - So a read whose setup phase ends on P1, P2 or P3 returns the old snapshot, and one whose setup ends on P5 or later returns the new one; P4 gives the new one in simulation. The earliest edge at which a new snapshot may be read is P4. A simulation skips the rule where a ``pclk`` edge falls at the same instant as S.
+- The same bounds hold for a synchronizer that takes one edge more than simulation gives. The counters then change on P5, a read on P4 may return either snapshot, and the snapshot reaches the registers at most 208.3 ns after the hand-over (one ``clk`` period to S, at most one ``pclk`` period to P1 and four more to P5).
 
 Reset
 -----
@@ -465,7 +466,7 @@ B stepping
 The B stepping changes two things:
 
 - Distance cut. Let cut be ``SPARE`` bits 7:0 as taken at the hand-over. A hit whose smallest distance d_min exceeds a nonzero cut adds nothing to any sum. A cut of zero keeps the A behaviour.
-- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets on the ``pclk`` edge after the one on which the counters change (P5 in simulation, as defined under Counters). A write of 1 to ``STATUS`` clears it on the edge after the one that ends the write's setup phase, so a write whose setup phase ends on the counters' edge meets a set on one edge, and the bit stays set. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
+- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets on the ``pclk`` edge after the one on which the counters change (P5 in simulation, as defined under Counters, and P6 where the counters change on P5). A write of 1 to ``STATUS`` clears it on the edge after the one that ends the write's setup phase, so a write whose setup phase ends on the counters' edge meets a set on one edge, and the bit stays set. Where the counters may change on P4 or P5, a clear whose setup phase ends on P4 or earlier leaves the bit set, one on P5 leaves either value, and one on P6 or later clears it. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
 
 E stepping
 ----------
