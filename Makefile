@@ -590,3 +590,76 @@ d-release-layout-catches: $(ECO_FINAL).gds
 
 # E STEPPING
 include e/e.mk
+
+# LATE SYNCHRONIZER
+# The top bench on A's RTL and E's copy with every clutha_sync one receiving edge slower than the RTL's,
+# over each run of the level's bench. The bench judges the bounds of +sync_late, and probes bound into
+# the crossing block measure the hand-over to the counters' edge, each control write to the core's copy
+# (both against 300 ns) and, on E, the saturation flag's edge.
+LATE_SYNC := build/late_sync
+LATE_SYNC_MODEL := tb/cdc/clutha_sync.sv
+LATE_SYNC_ARGS := +sync_late=1
+LATE_SYNC_LEVELS := a e
+late_sync_rtl_a := $(filter-out rtl/clutha_sync.sv,$(A_RTL_FILES))
+late_sync_rtl_e := $(patsubst rtl/%,$(E_COPY)/rtl/%,$(late_sync_rtl_a))
+late_sync_bench_a := tb/cdc/clutha_crossing_probe.sv tb/clutha_htc_tb.sv
+late_sync_bench_e := tb/cdc/clutha_crossing_probe.sv tb/cdc/clutha_flag_probe.sv $(E_BENCH_COPY)/tb/clutha_htc_tb.sv
+late_sync_design_a := design.json
+late_sync_design_e := designs/$(TOP)_e.json
+bench_runs = python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["bench"]["plusargs"]))'
+
+.PHONY: late-sync late-sync-catches
+
+# $(1): level, $(2): folder, $(3): plusargs added to each run, $(4): runs (default: the level's own)
+define late_sync
+mkdir -p $(2); status=0; \
+    runs="$(4)"; [ -n "$$runs" ] || runs=$$($(call bench_runs,$(late_sync_design_$(1))) | tr ' ' ','); \
+    [ -n "$$runs" ] || { echo "late-sync $(1) FAIL: no runs in $(late_sync_design_$(1))"; exit 1; }; \
+    for run in $$runs; do \
+        args=$$(echo $$run | tr ',' ' '); name=$$(echo $$args | sed -e 's/+test=//' -e 's/ +seed=/_/'); \
+        log=$(2)/$(1)_$$name.log; started=$$(date +%s.%N); \
+        $(call gate_sim,clutha_htc_tb,$(late_sync_bench_$(1)),$(late_sync_rtl_$(1)) $(LATE_SYNC_MODEL),$$log,$$args $(3)); \
+        result=$$?; seconds=$$(awk -v from=$$started -v to=$$(date +%s.%N) 'BEGIN { print to - from }'); \
+        grep -q '^BENCH PASS' $$log && grep -q '^CROSSING PASS' $$log || result=1; \
+        if [ $$result -eq 0 ]; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+        printf 'late-sync %s %s %s (%.1f s)\n' $(1) $$name $$verdict $$seconds; \
+        grep -E '^(snapshot edge|flag order|crossing|MISS|BENCH FAIL)' $$log | sed 's/^/    /'; \
+    done; exit $$status
+endef
+
+late-sync: $(E_COPY)/patched $(E_BENCH_COPY)/tb/clutha_htc_tb.sv
+	@status=0; for level in $(LATE_SYNC_LEVELS); do \
+	    $(MAKE) --no-print-directory late-sync-$$level || status=1; \
+	done; exit $$status
+
+.PHONY: $(foreach level,$(LATE_SYNC_LEVELS),late-sync-$(level))
+$(foreach level,$(LATE_SYNC_LEVELS),late-sync-$(level)): late-sync-%: $(E_COPY)/patched $(E_BENCH_COPY)/tb/clutha_htc_tb.sv
+	@$(call late_sync,$*,$(LATE_SYNC),$(LATE_SYNC_ARGS),)
+
+# Each catch runs the late model where the bench must fail with the lines given: under a bench that
+# expects the simulated edge, a read on P4 that gives the old snapshot (A and E); with four stages under
+# +sync_late, a read on P5 that gives the old snapshot (A and E) and a clear on P6 that leaves the flag
+# set (E); and with nine stages, both 300 ns bounds broken.
+# $(1): level, $(2): folder, $(3): plusargs, $(4): runs, $(5): lines that the logs must hold, $(6): what
+define late_sync_catch
+if ! ( $(call late_sync,$(1),$(LATE_SYNC)/$(2),$(3),$(4)) ) > /dev/null \
+        $(foreach pattern,$(5),&& grep -hE '$(pattern)' $(LATE_SYNC)/$(2)/$(1)_*.log | head -1 | grep .); then \
+        echo "late-sync-catches PASS: $(1), $(6)"; \
+    else echo "late-sync-catches FAIL: $(1), $(6)"; status=1; fi
+endef
+
+# The patterns have dots for spaces, because the list is split on spaces.
+late_p4 := ^BENCH.FAIL.at.*read.with.its.setup.phase.ending.on.P4.*the.new.snapshot.holds
+late_p5 := ^BENCH.FAIL.at.*read.with.its.setup.phase.ending.on.P5.*the.new.snapshot.holds
+late_flag := ^BENCH.FAIL.at.*STATUS.reads.0001.after.a.clear.with.its.setup.phase.ending.on.P6
+late_counters := ^MISS.crossing.*(the.counters.changed.*after|had.not.reached.the.counters)
+late_controls := ^MISS.crossing.*a.control.written.*(reached|had.not.reached).the.core.after
+
+late-sync-catches: $(E_COPY)/patched $(E_BENCH_COPY)/tb/clutha_htc_tb.sv
+	@rm -rf $(LATE_SYNC)/expects_p4 $(LATE_SYNC)/four_stages $(LATE_SYNC)/nine_stages; status=0; \
+	$(call late_sync_catch,a,expects_p4,,+test=random$(comma)+seed=1 +test=frames,$(late_p4),a bench that expects the new snapshot on P4); \
+	$(call late_sync_catch,e,expects_p4,,+test=random$(comma)+seed=1 +test=frames,$(late_p4),a bench that expects the new snapshot on P4); \
+	$(call late_sync_catch,a,four_stages,$(LATE_SYNC_ARGS) +sync_stages=4,+test=frames,$(late_p5),four stages under +sync_late); \
+	$(call late_sync_catch,e,four_stages,$(LATE_SYNC_ARGS) +sync_stages=4,+test=frames +test=apb,$(late_p5) $(late_flag),four stages under +sync_late); \
+	$(call late_sync_catch,a,nine_stages,$(LATE_SYNC_ARGS) +sync_stages=9,+test=controls,$(late_counters) $(late_controls),nine stages); \
+	exit $$status
