@@ -408,11 +408,13 @@ signoff:
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches || status=1; \
 	    $(MAKE) gating gating-catches views-check views-check-catches density || status=1; \
+	    $(MAKE) power-corners power-corners-catches late-sync late-sync-catches || status=1; \
 	    $(MAKE) b b-views b-equiv b-equiv-catches b-xor b-xor-catches b-masks b-masks-catches b-lef b-lef-catches \
 	        b-gates-catches b-flag b-flag-catches b-timing b-timing-catches || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) b-signoff || status=1; \
+	    $(MAKE) b-power-corners || status=1; \
 	    $(MAKE) release-layouts release-layouts-catches || status=1; \
 	    $(MAKE) STEPPING=c c-signoff || status=1; \
 	    $(MAKE) STEPPING=c d-leg || status=1; \
@@ -433,6 +435,7 @@ c-signoff:
 	    $(MAKE) scan-shift-catches NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) gating GATING_BUILD=$(BUILD)/gating || status=1; \
 	    $(MAKE) views-check views-check-catches density || status=1; \
+	    $(MAKE) power-corners power-corners-catches || status=1; \
 	    $(MAKE) c-release-layout c-release-layout-catches || status=1; exit $$status
 
 # D's leg of make signoff (make STEPPING=c d-leg): the B change on the routed C of C's leg, in a folder of
@@ -448,6 +451,7 @@ d-leg:
 	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(ECO)/d_final.v SIM_BUILD=$(ECO)/tb || status=1; \
 	    $(MAKE) d-signoff || status=1; \
+	    $(MAKE) d-power-corners || status=1; \
 	    $(MAKE) d-release-layout d-release-layout-catches || status=1; exit $$status
 
 # RELEASE

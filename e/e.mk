@@ -133,5 +133,6 @@ e-leg:
 	    $(MAKE) scan-shift xcheck NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) scan-shift-catches xcheck-catches NETLIST=$(BUILD)/final.v SIM_BUILD=$(BUILD)/tb || status=1; \
 	    $(MAKE) views-check views-check-catches density || status=1; \
+	    $(MAKE) power-corners power-corners-catches || status=1; \
 	    $(MAKE) e-equiv e-equiv-catches e-lef e-lef-catches e-flag e-flag-catches e-gating || status=1; \
 	    $(MAKE) e-release-layout e-release-layout-catches || status=1; exit $$status
