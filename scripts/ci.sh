@@ -47,6 +47,9 @@ count_leg() {
     done
 }
 
+# E's copies are made once here, because two legs below read them and would otherwise both write them.
+step make STEPPING=e e-rtl
+
 # E SOURCES
 # E's patched RTL and bench, its design description, testbench, coverage and mutants, and the clock gate
 # bench with its catches on E's RTL, beside A's.
@@ -56,8 +59,8 @@ e_sources_leg=$!
 
 # SOURCES
 # Lock, design description, testbench, coverage and mutants by the sign-off command, B's testbench,
-# D's design description (its bench is B's, on the same patched RTL), and the clock gate bench on A's
-# and the B change's RTL.
+# D's design description (its bench is B's, on the same patched RTL), the clock gate bench on A's
+# and the B change's RTL, and the top bench with the late synchronizer on A's and E's RTL.
 step signoff run signoff/clutha_htc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 step make b-rtl
 step signoff run signoff/clutha_htc_b.toml --only design,bench --out build/signoff_ci_b
@@ -65,6 +68,8 @@ step make STEPPING=c d-rtl
 step signoff run signoff/clutha_htc_d.toml --only design --out build/signoff_ci_d
 step make gating
 step make gating-catches
+step make late-sync
+step make late-sync-catches
 
 # LAYOUT THROUGH PLACEMENT
 # A step that depends on the placement fails with it. C's and E's layouts run beside A's, each in its
