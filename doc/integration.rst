@@ -113,6 +113,132 @@ The block's supply pins are its TopMetal1 straps, VDD and VSS, every 50.4 um acr
 
 In run 18 the static drop was 0.115% on VDD (1.38 mV) and 0.115% on VSS at 63.8 mW, typical corner, with the workload run's activity. That is about 6% of the 2% limit. The rest is the chip's. A chip grid that feeds fewer points must repeat the analysis.
 
+Power by corner
+~~~~~~~~~~~~~~~
+
+The table gives each level's power at the three sign-off corners, with the switching activity of its own sign-off workload run (``+test=workload``, ``clk`` at 8.316 ns, ``pclk`` at 40 ns). The typical figures are the sign-off run's own. The slow and fast figures come from ``make power-corners`` (``make b-power-corners`` and ``make STEPPING=c d-power-corners`` for B and D), which reads the same routed layout with each corner's Liberty, the SRAMs' among them, and the parasitics of our own extraction at that corner (the nominal rules, with capacitance scaled by 1.12 at slow and 0.88 at fast). The figures are from run 33 (commit given in the run index).
+
+.. list-table:: Power in mW
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Total
+     - SRAM macros
+     - Sequential
+     - Clock
+     - Combinational
+   * - A
+     - slow
+     - 52.43
+     - 28.98
+     - 14.78
+     - 5.54
+     - 3.13
+   * - A
+     - typical
+     - 63.80
+     - 35.37
+     - 17.84
+     - 6.82
+     - 3.77
+   * - A
+     - fast
+     - 79.49
+     - 44.90
+     - 21.46
+     - 8.56
+     - 4.57
+   * - B
+     - slow
+     - 52.44
+     - 28.98
+     - 14.78
+     - 5.55
+     - 3.14
+   * - B
+     - typical
+     - 63.82
+     - 35.37
+     - 17.84
+     - 6.83
+     - 3.78
+   * - B
+     - fast
+     - 79.52
+     - 44.90
+     - 21.47
+     - 8.57
+     - 4.58
+   * - C
+     - slow
+     - 51.86
+     - 28.98
+     - 14.69
+     - 5.14
+     - 3.06
+   * - C
+     - typical
+     - 63.13
+     - 35.36
+     - 17.75
+     - 6.31
+     - 3.71
+   * - C
+     - fast
+     - 78.67
+     - 44.90
+     - 21.38
+     - 7.92
+     - 4.48
+   * - D
+     - slow
+     - 51.90
+     - 28.98
+     - 14.70
+     - 5.15
+     - 3.06
+   * - D
+     - typical
+     - 63.17
+     - 35.36
+     - 17.77
+     - 6.32
+     - 3.72
+   * - D
+     - fast
+     - 78.71
+     - 44.90
+     - 21.40
+     - 7.93
+     - 4.49
+   * - E
+     - slow
+     - 53.50
+     - 28.95
+     - 15.51
+     - 5.79
+     - 3.25
+   * - E
+     - typical
+     - 65.14
+     - 35.34
+     - 18.75
+     - 7.13
+     - 3.93
+   * - E
+     - fast
+     - 81.13
+     - 44.86
+     - 22.56
+     - 8.98
+     - 4.73
+
+- The fast corner (1.32 V, -40 C) draws the most at every level, so it is the case for the chip's power budget. E draws the most of the five, 81.1 mW.
+- Both SRAMs carry internal power and leakage in their views at all three corners, so no figure is an estimate. At the fast corner the SRAMs' view is the kit's -55 C one, the nearest to -40 C.
+- The activity comes from a simulation without cell delays, so glitch power is left out at every corner. The same activity is used at every corner. Leakage is below 0.05 mW at every corner.
+- Each level's clock trunk holds one ``sg13g2_buf_16`` whose output drives nothing (``clk_split_2_1_2``, in E ``clk_split_2_1_1``). It draws about 17 uW at the typical corner. It stays, since the layouts are released.
+
 Clocks and resets
 -----------------
 
