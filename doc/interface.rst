@@ -394,7 +394,7 @@ The register file is an APB slave of 16-bit registers at even byte addresses. Ev
 Controls
 ~~~~~~~~
 
-A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stage takes the control that it uses when it takes its frame: the hit threshold when the frame opens, the peak threshold when its scan starts, and the spare register when its list is handed to the refit. A frame therefore sees one value of each control, even when a write lands in the middle of it. A write reaches the core within 300 ns. The longest case is a write that waits for the acknowledge of the send before it, which takes at most 144.9 ns, and 193.3 ns with synchronizers that each take one edge more than simulation gives. When several writes follow each other faster than that, the core may skip the intermediate values, but it always ends with the last value written.
+A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stage takes the control that it uses when it takes its frame: the hit threshold when the frame opens, the peak threshold when its scan starts, and the spare register when its list is handed to the refit. A frame therefore sees one value of each control, even when a write lands in the middle of it. A write reaches the core within 300 ns. The longest case is a write that waits for the acknowledge of the send before it, which takes at most 144.9 ns, and 193.3 ns with synchronizers that each take one edge more than simulation gives. When several writes follow each other faster than that, the core may skip the intermediate values, but it always ends with the last value written. A stage that takes a control while a write to it is still crossing takes either the value before the write or the value written, and everything that the frame reports, its clusters and its counter snapshot alike, then follows that one value.
 
 Counters
 ~~~~~~~~
@@ -450,8 +450,10 @@ Concurrent requests
      - never issued by the design; the bank forwards the write instead
    * - an APB write while a control transfer is in flight
      - the new value is sent after the one in flight; the core ends with the last value
+   * - a control write in flight when a stage takes that control
+     - the frame uses the old or the new value, and its clusters and counters agree on it
    * - a counter snapshot against an APB read
-     - the read returns the whole old or whole new value of its register
+     - the read returns the whole old or whole new value of its register, the old value being the counters of the frame before as that frame ran
    * - a sticky status bit set and cleared on one edge (B stepping)
      - the bit stays set
 
