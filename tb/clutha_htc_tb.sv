@@ -111,6 +111,7 @@ module clutha_htc_tb;
   snapshot_t counters_before = '0;
   real either_until = 0.0;
   frame_expect counters_frame = null;
+  frame_expect counters_before_frame = null;
 
   // SNAPSHOT SENT ON S
   event snapshot_sent;
@@ -140,6 +141,7 @@ module clutha_htc_tb;
     core_fall_ns = now;
     core_resets++;
     counters_before = counters_now;
+    counters_before_frame = counters_frame;
     counters_now = '0;
     counters_frame = null;
     either_until = now + 4 * PCLK_NS;
@@ -165,9 +167,11 @@ module clutha_htc_tb;
     apb_resets++;
     if (now < either_until) begin
       counters_before = '0;
+      counters_before_frame = null;
       either_until = FOREVER_NS;
     end else begin
       counters_before = counters_now;
+      counters_before_frame = counters_frame;
       counters_now = '0;
       counters_frame = null;
       either_until = now + 4 * PCLK_NS;
@@ -534,6 +538,7 @@ module clutha_htc_tb;
 
     // A snapshot sent while presetn holds the crossing may be lost, so the registers keep their old value until the next one.
     counters_before = counters_now;
+    counters_before_frame = counters_frame;
     sent_before = counters_before;
     counters_now = frame.snapshot;
     counters_frame = frame;
@@ -624,11 +629,14 @@ module clutha_htc_tb;
   int counters_read = 0;
   real pclk_edge_ns = -1.0e9;
   real apb_setup_ns = 0.0;
+  bit stray_counter = 1'b0;
 
   always @(negedge pclk) begin
     seen_pready = apb_pready;
     seen_prdata = apb_prdata;
     seen_pslverr = apb_pslverr;
+    if (stray_counter && apb_psel && apb_penable && !apb_pwrite && apb_pready === 1'b1)
+      seen_prdata = stray_value(apb_paddr, apb_prdata);
   end
 
   always @(posedge pclk) begin
@@ -666,28 +674,39 @@ module clutha_htc_tb;
   end
 
   // A counter read returns one whole snapshot: the last, or the one before while the last is crossing.
+  // A frame that took a control in flight keeps each result that its clusters and counters still allow.
   function automatic bit counter_allowed(bit [7:0] address, bit [15:0] value);
-    bit [15:0] now_value;
-    bit [15:0] before_value;
-    bit found = 1'b0;
-    case (address)
-      ADDR_FRAMES:  {now_value, before_value} = {counters_now.frames, counters_before.frames};
-      ADDR_HITS:    {now_value, before_value} = {counters_now.hits, counters_before.hits};
-      ADDR_DROPPED: {now_value, before_value} = {counters_now.dropped, counters_before.dropped};
-      ADDR_CLUSTERS: begin
-        {now_value, before_value} = {counters_now.clusters, counters_before.clusters};
-        if (counters_frame != null)
-          foreach (counters_frame.results[n])
-            found |= value == counters_frame.results[n].lines;
-      end
-      default: begin
-        {now_value, before_value} = {counters_now.satvotes, counters_before.satvotes};
-        if (counters_frame != null)
-          foreach (counters_frame.results[n])
-            found |= value == counters_frame.results[n].satvotes;
-      end
-    endcase
-    return value == now_value || found || ($realtime < either_until && value == before_value);
+    int index = (address - ADDR_FRAMES) / 2;
+    int now_values [$];
+    int before_values [$];
+    snapshot_values(counters_frame, counters_now, index, now_values);
+    snapshot_values(counters_before_frame, counters_before, index, before_values);
+    return value_in(value, now_values) || ($realtime < either_until && value_in(value, before_values));
+  endfunction
+
+  // With +stray_counter, the first read that only a later result of the older frame explains is given a
+  // value that no result of either frame allows, so that the bench must fail on it.
+  function automatic bit [15:0] stray_value(bit [7:0] address, bit [15:0] value);
+    int index = (address - ADDR_FRAMES) / 2;
+    int now_values [$];
+    int before_values [$];
+    int first_values [$];
+    int stray = 0;
+    if (address < ADDR_FRAMES || address_fails(address) || counters_before_frame == null || $realtime >= either_until)
+      return value;
+    snapshot_values(counters_frame, counters_now, index, now_values);
+    snapshot_values(counters_before_frame, counters_before, index, before_values);
+    snapshot_values(null, counters_before, index, first_values);
+    if (value_in(value, now_values) || !value_in(value, before_values) || value_in(value, first_values))
+      return value;
+    foreach (now_values[n])
+      stray = (now_values[n] >= stray) ? now_values[n] + 1 : stray;
+    foreach (before_values[n])
+      stray = (before_values[n] >= stray) ? before_values[n] + 1 : stray;
+    stray_counter = 1'b0;
+    $display("stray counter value: read of %h gives %0d in place of %0d; the older frame allows %s, the last %s",
+             address, stray, value, values_text(before_values), values_text(now_values));
+    return 16'(stray);
   endfunction
 
   function automatic bit address_fails(bit [7:0] address);
@@ -2094,6 +2113,7 @@ module clutha_htc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    stray_counter = $test$plusargs("stray_counter");
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.316;
     random = new(longint'(seed) * 1000003 + 17);
