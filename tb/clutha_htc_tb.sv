@@ -685,7 +685,7 @@ module clutha_htc_tb;
   endfunction
 
   // With +stray_counter, the first read that only a later result of the older frame explains is given a
-  // value that no result of either frame allows, so that the bench must fail on it.
+  // value above every result of both frames, the older frame's first included, so that the bench must fail.
   function automatic bit [15:0] stray_value(bit [7:0] address, bit [15:0] value);
     int index = (address - ADDR_FRAMES) / 2;
     int now_values [$];
@@ -703,6 +703,7 @@ module clutha_htc_tb;
       stray = (now_values[n] >= stray) ? now_values[n] + 1 : stray;
     foreach (before_values[n])
       stray = (before_values[n] >= stray) ? before_values[n] + 1 : stray;
+    stray = (first_values[0] >= stray) ? first_values[0] + 1 : stray;
     stray_counter = 1'b0;
     $display("stray counter value: read of %h gives %0d in place of %0d; the older frame allows %s, the last %s",
              address, stray, value, values_text(before_values), values_text(now_values));
