@@ -595,6 +595,9 @@ d-release-layout-catches: $(ECO_FINAL).gds
 # E STEPPING
 include e/e.mk
 
+# TOP-LEVEL BENCH AT CHOSEN SEEDS
+include tb/bench.mk
+
 # LATE SYNCHRONIZER
 # The top bench on A's RTL and E's copy with every clutha_sync one receiving edge slower than the RTL's,
 # over each run of the level's bench. The bench judges the bounds of +sync_late, and probes bound into
