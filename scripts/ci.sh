@@ -62,6 +62,12 @@ e_sources_leg=$!
 # D's design description (its bench is B's, on the same patched RTL), the clock gate bench on A's
 # and the B change's RTL, and the top bench with the late synchronizer on A's and E's RTL.
 step signoff run signoff/clutha_htc.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The random run at seed 7 on A's RTL and E's copy, which sign-off's twelve runs leave out, and the
+# catch for the counters' allowance. E's copy is made by then in the leg above.
+step make bench-random
+step make bench-allowance-catches
+
 step make b-rtl
 step signoff run signoff/clutha_htc_b.toml --only design,bench --out build/signoff_ci_b
 step make STEPPING=c d-rtl
