@@ -1,7 +1,7 @@
 # TOP-LEVEL BENCH OUTSIDE SIGN-OFF
-# The random run at chosen seeds on A's RTL and on E's patched copy, and the catch for the counters'
-# allowance. Sign-off holds twelve runs a bench, all taken, so these run from here. Included after
-# e/e.mk, whose copies they use.
+# The random run at chosen seeds on A's RTL (C's too) and on the patched copies of B (D's too) and E, and
+# the catch for the counters' allowance. Sign-off holds twelve runs a bench, all taken, so these run from
+# here. Included after eco/eco.mk and e/e.mk, whose copies they use.
 BENCH_BUILD := build/bench
 BENCH_FILE := tb/clutha_htc_tb.sv
 E_RTL_FILES := $(patsubst rtl/%,$(E_COPY)/rtl/%,$(A_RTL_FILES))
@@ -13,10 +13,12 @@ $(BENCH_BUILD):
 	mkdir -p $@
 
 # make bench-random SEEDS="1 2 7" gives a line for each stepping and seed, and fails if any run fails.
-bench-random: $(E_COPY)/patched $(E_BENCH_COPY)/tb/clutha_htc_tb.sv | $(BENCH_BUILD)
+bench-random: $(B_RTL)/patched $(B_BENCH)/tb/clutha_htc_tb.sv $(E_COPY)/patched $(E_BENCH_COPY)/tb/clutha_htc_tb.sv \
+    | $(BENCH_BUILD)
 	@status=0; \
-	for stepping in a e; do \
+	for stepping in a b e; do \
 	    files="$(A_RTL_FILES)"; bench=$(BENCH_FILE); \
+	    [ $$stepping = b ] && files="$(B_RTL_FILES)" && bench=$(B_BENCH)/tb/clutha_htc_tb.sv; \
 	    [ $$stepping = e ] && files="$(E_RTL_FILES)" && bench=$(E_BENCH_COPY)/tb/clutha_htc_tb.sv; \
 	    for seed in $(SEEDS); do \
 	        log=$(BENCH_BUILD)/random_$${stepping}_$$seed.log; \
