@@ -409,6 +409,7 @@ signoff:
 	    $(MAKE) scan-shift-catches xcheck-catches || status=1; \
 	    $(MAKE) gating gating-catches views-check views-check-catches density || status=1; \
 	    $(MAKE) power-corners power-corners-catches late-sync late-sync-catches || status=1; \
+	    $(MAKE) bench-random bench-allowance-catches || status=1; \
 	    $(MAKE) b b-views b-equiv b-equiv-catches b-xor b-xor-catches b-masks b-masks-catches b-lef b-lef-catches \
 	        b-gates-catches b-flag b-flag-catches b-timing b-timing-catches || status=1; \
 	    $(MAKE) scan-shift xcheck NETLIST=$(ECO)/b_final.v SIM_BUILD=$(ECO)/tb || status=1; \
