@@ -468,7 +468,7 @@ B stepping
 The B stepping changes two things:
 
 - Distance cut. Let cut be ``SPARE`` bits 7:0 as taken at the hand-over. A hit whose smallest distance d_min exceeds a nonzero cut adds nothing to any sum. A cut of zero keeps the A behaviour.
-- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets on the ``pclk`` edge after the one on which the counters change (P5 in simulation, as defined under Counters, and P6 where the counters change on P5). A write of 1 to ``STATUS`` clears it on the edge after the one that ends the write's setup phase, so a write whose setup phase ends on the counters' edge meets a set on one edge, and the bit stays set. Where the counters may change on P4 or P5, a clear whose setup phase ends on P4 or earlier leaves the bit set, one on P5 leaves either value, and one on P6 or later clears it. It sets within 300 ns and three ``pclk`` cycles of the hand-over. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
+- Saturation flag. ``STATUS`` bit 0 is set when a snapshot arrives with a nonzero saturating vote count, reads back as 1, and is cleared by writing 1 to it. A set and a clear on one edge leave it set. It sets on the ``pclk`` edge after the one on which the counters change (P5 in simulation, as defined under Counters, and P6 where the counters change on P5). A write of 1 to ``STATUS`` clears it on the edge after the one that ends the write's setup phase, so a write whose setup phase ends on the counters' edge meets a set on one edge, and the bit stays set. Where the counters may change on P4 or P5, a clear whose setup phase ends on P4 or earlier leaves the bit set, one on P5 leaves either value, and one on P6 or later clears it. It sets within 300 ns of the hand-over: at most 208.3 ns after it on P5, and 248.3 ns on P6. ``presetn`` clears it and ``rst_n`` leaves it. Other bits read 0.
 
 E stepping
 ----------
