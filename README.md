@@ -56,8 +56,8 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **C and D steppings:** C is signed off (release 1.1) and D, the B change on C, too (release 1.2); see their sections below.
 - **E stepping:** six lines a frame with the B change in its RTL, a drop-in for A, signed off in release 1.3 (below).
 - **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31), and run 32 (`make release` at commit 926182f, on run 31's build) for all five, E (30) among them.
-- **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks, and a false miss of the released bench at a seed that sign-off does not run (release 1.3).
-- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4); the one-edge-later case of a slow synchronizer is not simulated.
+- **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks (release 1.3). The bench's false miss at seed 7 is fixed (release 1.3.1). Of the benches: the random run fails its own `CLUSTERS` read rule at seeds 9 and 12 on A and B, seeds that sign-off does not run (release 1.3.1).
+- **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4) in the sign-off bench, and with every synchronizer one edge slower (P5) in `make late-sync` on A's and E's RTL, not on B, C or D and not for the reset synchronizers. Power at the slow and fast corners rests on the activity of a simulation without delays, so glitch power is left out there too.
 - **CI** (`make ci`) passed on a clean clone of commit 6cddb72 with an empty HOME: `ci: 32 passed, 0 failed` in 17.8 minutes (1,068 s), with E's bench, coverage and mutants beside A's from the start and C's and E's layouts through placement beside A's. A clone of 926182f, the commit of runs 31 and 32, passed the same 32 steps in 14.6 minutes while run 31 shared the machine. Later commits change this README only.
 
 ## Release 1.0
@@ -163,8 +163,19 @@ E (`clutha_htc_e`) keeps six lines a frame (`NUM_PEAKS` = 6) and carries B's dis
 - **Cut margin:** E carries the cut in its RTL, so sign-off times it and E keeps no margin at the accumulate enable; the final check reports the slack (5.212 ns) as a note, and the 5.7 ns catch runs for A and C only (design review, E1).
 - **Paths that six lines lengthen** (after routing, A beside): the refit's line-offset select +1.001 ns (A +1.164), the nearest-line select +3.240 ns (+4.598), the peak finder's list merge +0.717 ns (+1.242), E's worst path; no RTL change beyond K was needed (`runs/11_e_stepping.rst`).
 - **Size:** E starts at 59.73% of A's logic area, what A's outline gives E's cells; the specification's 52% is A's and stays met there. E keeps A's 70% guard and ends at 66.06%.
-- **Open:** the global route leaves 3 gcell edges over by one track, all with free tracks, against A's 0; the trials that keep A's router settings found no better (`signoff/pending`, E stepping record). The detailed route is clean. **Weakness found:** the released bench gives a false miss on E at `+test=random +seed=7`, a seed that sign-off does not run, because its allowance for the counters' old value keeps only one of a frame's two possible results; the bench is left as released. E's random run reaches six lines only in some frames.
-- **Views:** `make STEPPING=e views` writes E's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_e/views/`; `doc/integration.rst` has an E section. Power at the slow and fast corners was not computed.
+- **Open:** the global route leaves 3 gcell edges over by one track, all with free tracks, against A's 0; the trials that keep A's router settings found no better (`signoff/pending`, E stepping record). The detailed route is clean. **Weakness found:** the released bench gives a false miss on E at `+test=random +seed=7`, a seed that sign-off does not run, because its allowance for the counters' old value keeps only one of a frame's two possible results; the bench was left as released and is fixed in release 1.3.1. E's random run reaches six lines only in some frames.
+- **Views:** `make STEPPING=e views` writes E's GDS, LEF, Liberty by corner and mode, netlist, SPEF and SDC into `build/flow_e/views/`; `doc/integration.rst` has an E section. Power at the slow and fast corners was not computed in release 1.3; release 1.3.1 gives it.
+
+## Release 1.3.1: verification of the crossings, the clock gates and the power
+
+Release 1.3.1 changes no RTL and no layout: every level's final DEF and GDS equal the digests of releases 1.0 to 1.3 (run 33). It closes four weaknesses of release 1.3 in the benches, the interface note and the scripts (record `runs/12_verification.rst`).
+
+- **Bench:** the top bench's false miss on E at `+test=random +seed=7` is fixed in `tb/`, so every level's bench has it. A frame that took a control while a write to it was crossing has two model results, and the bench now accepts for a counter read across a snapshot every result that the frame has not ruled out, and nothing else. The interface note (Controls, Concurrent requests) now states the rule. `make bench-allowance-catches` sees the bench fail on a value that neither result gives. The sign-off bench holds twelve runs, all taken, so seed 7 runs in the simulator from `make bench-random` on A, B and E, in `make signoff` and CI. Seeds 1 to 20: E passes all, A and B fail seeds 9 and 12 on the random run's own rule that a `CLUSTERS` read be judged on each of P1 to P3 (a listed miss of the stimulus). Coverage and mutants are unchanged (A and E: 99.73% of lines, 27 of 30 and 16 of 20, survivors 14, 18, 19, 93, 95, 101, 105).
+- **Clock gate bench:** it runs on E's RTL copy too (`make STEPPING=e e-gating`, in E's leg and CI), and checks two new rules: every gate is open while `scan_en` is high, and every gate stops from the fourth `clk` edge while `rst_n` is held. `rst_n` alone and `presetn` alone are applied with a frame open, a scan running and a cluster going out, after which the gate rules hold again. The catches add a gate cell with its test enable tied low (all ten gates miss) and a peak finder whose scan flag misses the reset.
+- **Late synchronizer:** `make late-sync` runs every bench run on A's RTL and E's copy with a bench-side synchronizer one receiving edge slower (`tb/cdc/`). Every run passed: the counters changed on P5, P4 reads gave the old snapshot, the flag set one edge after the counters, snapshots landed at most 208.3 ns and controls at most 152.7 ns after the hand-over or write (300 ns allowed). The interface note now gives the bounds for a synchronizer one edge slower. `make late-sync-catches` fails as it must on a bench that expects the new snapshot on P4, on four stages and on nine.
+- **Power by corner:** `make power-corners` (`b-power-corners`, `STEPPING=c d-power-corners`) gives each level's power by group at the slow and fast corners; the integration notes (Power by corner) hold the table. The fast corner is the worst case at every level, E's 81.13 mW the largest (typical 65.14 mW, the sign-off figure). No figure is an estimate, since both SRAM views carry power data at every corner.
+- **Verdict:** run 33, `make signoff` at commit 4047dfa from an empty `build/`, in a clone of its own beside the project's folder (187 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (29 checks), `clutha_htc_b` (30), `clutha_htc_c` (29), `clutha_htc_d` (30) and `clutha_htc_e` (29), the lock check among them. Every layout equals its release digests, `runs/signoff.csv` is unchanged, and every own check passed, the new ones among them. The power figures are run 33's.
+- **Weaknesses found:** each level's clock trunk has one `sg13g2_buf_16` that drives nothing (about 17 uW), kept since the layouts are released. Seeds 9 and 12 of the random run fail on A and B as above. The late model was not run on B, C or D or on the reset synchronizers.
 
 ## Documents
 
@@ -174,7 +185,7 @@ E (`clutha_htc_e`) keeps six lines a frame (`NUM_PEAKS` = 6) and carries B's dis
 | [doc/interface.rst](doc/interface.rst) | ports, registers and every behaviour seen at them |
 | [doc/design_review.rst](doc/design_review.rst) | faults found in the plan, their fixes and covering tests |
 | [doc/integration.rst](doc/integration.rst) | views, outline, power feed, clocks, resets and test for chip integration |
-| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C, `runs/10_d_stepping.rst` for D, `runs/11_e_stepping.rst` for E |
+| [runs/index.rst](runs/index.rst) | table of runs and a record of each run that decided something; `runs/09_c_stepping.rst` for C, `runs/10_d_stepping.rst` for D, `runs/11_e_stepping.rst` for E, `runs/12_verification.rst` for release 1.3.1 |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and the step each runs |
 
 ## Layout of the repository
@@ -182,7 +193,7 @@ E (`clutha_htc_e`) keeps six lines a frame (`NUM_PEAKS` = 6) and carries B's dis
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, top `clutha_htc` |
-| `tb/`, `model/` | self-checking testbench, SRAM models, scan, four-state and clock gate benches, reference model |
+| `tb/`, `model/` | self-checking testbench, SRAM models, scan, four-state and clock gate benches, the bench-side late synchronizer and crossing probes (`tb/cdc/`), the rules of the random run at chosen seeds (`tb/bench.mk`), reference model |
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | layout flow, one Tcl script per stage, OpenROAD commands; `settings_c.tcl` for the C stepping, `settings_e.tcl` and A's pin table `pins_a.txt` for the E stepping, `trials/` for both |
 | `scripts/` | the project's own checks (floorplan, flow, clocks, final figures, views against routed timing, density) and the CI entry |
@@ -197,7 +208,7 @@ The project needs the installed tools listed in `tools/README.rst`, the IHP SG13
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command for A and, beside it, for E, B's testbench, D's design description, the clock gate bench, then the layout of A and, beside it, of C and E through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off of A, B, C, D and E |
+| `make ci` | the test command: lock, design description, testbench, coverage and mutants by the sign-off command for A and, beside it, for E, B's testbench, D's design description, the random run at seed 7 on A, B and E with the allowance's catch, the clock gate bench on A, B and E, the late-synchronizer run on A and E with its catches, then the layout of A and, beside it, of C and E through global placement with the floorplan, scan and flow checks, equivalence of the placed netlist with the RTL and the early sign-off of A, B, C, D and E |
 | `make placed` | synthesis to a stitched global placement |
 | `make views` | the routed A design and its hand-off views (GDS, LEF, Liberty by corner and mode, netlist, SPEF, SDC) in `build/flow/views/` |
 | `make b-views` | the same views of B, from B's routed database, in `build/eco/views/` |
@@ -213,6 +224,9 @@ The project needs the installed tools listed in `tools/README.rst`, the IHP SG13
 | `make STEPPING=e e-trial TRIAL=flow/trials/NAME.tcl` | an E floorplan trial at placement and global route |
 | `make b b-equiv b-xor b-masks b-lef b-signoff` | the B stepping ECO, its equivalence, base-layer and per-layer XOR, LEF comparison and sign-off |
 | `make gating views-check density clock-corners` | the clock gate bench, views against routed timing, metal density, clock latency at every corner |
+| `make power-corners`, `make b-power-corners`, `make STEPPING=c d-power-corners` | power by group at the slow and fast corners on the routed layout, after the level's sign-off run; `STEPPING=c` or `e` for C and E |
+| `make late-sync late-sync-catches` | the top bench on A's RTL and E's copy with every synchronizer one edge slower, and its runs on a bad input |
+| `make bench-random SEEDS="1 2 7"`, `make bench-allowance-catches` | the random run at chosen seeds on A, B and E, and the counters' allowance seen failing on a value that no result gives |
 | `make scan-shift xcheck` | scan shift through every chain and the four-state reset simulation |
 
 `build/` holds every result and is never committed. It can be a link to a cache folder.
