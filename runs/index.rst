@@ -296,9 +296,10 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823 (A), 561,967 (C, D), 643,161 (E)
      - `release 1.3.1 <12_verification.rst>`_
+
 C's and E's floorplan trials are layouts to global route, recorded in their steppings' records by trial name, not numbered.
 
-The mutant runs are recorded in `mutants <05_mutants.rst>`_, the B stepping in `B stepping <07_b_stepping.rst>`_, the D stepping in `D stepping <10_d_stepping.rst>`_ and the E stepping in `E stepping <11_e_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``; runs 22 and 24 wrote it again with the same values. D's rows come from run 28, which left the other rows unchanged, and E's from run 31, which left the others unchanged.
+The mutant runs are recorded in `mutants <05_mutants.rst>`_, the B stepping in `B stepping <07_b_stepping.rst>`_, the D stepping in `D stepping <10_d_stepping.rst>`_ and the E stepping in `E stepping <11_e_stepping.rst>`_. ``signoff.csv`` holds the main figures of A and B from run 18 and of C from run 21, written by the sign-off command with ``--record``; runs 22 and 24 wrote it again with the same values. D's rows come from run 28, which left the other rows unchanged, and E's from run 31, which left the others unchanged. Run 33 left every row unchanged.
 
 RTL freeze
 ----------
