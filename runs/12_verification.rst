@@ -17,6 +17,10 @@ Runs
      - 4047dfa
      - ``make signoff`` from an empty ``build/``, in a clone of its own beside the project's folder
      - SIGNOFF PASS for ``clutha_htc`` (29 checks), ``clutha_htc_b`` (30), ``clutha_htc_c`` (29), ``clutha_htc_d`` (30) and ``clutha_htc_e`` (29), the lock check among them (187 minutes, exit 0). Every layout equal to its release digests (1.0 to 1.3), ``runs/signoff.csv`` unchanged by ``--record``. Every own check passed, the new ones among them: power by corner at all five levels, the late-synchronizer run and its catches, the random run at seed 7 on A, B and E and the allowance's catch, and the gate bench on A, B and E with its catches. Coverage and mutants as in release 1.3: A, C and E 27 of 30 and 16 of 20, B and D 26 and 16; lines 99.73% at every level.
+   * - 34
+     - 4047dfa
+     - ``make release`` on run 33's build, in the same clone
+     - ended during B's release run: A gave SIGNOFF PASS with ``--release`` (30 checks), and B's run had printed its checks up to ``slack`` when the shell that had started it was restarted, after the machine's disk had filled with old build folders. Not counted; run 35 repeats it.
 
 Before run 33 the sign-off command's bench, coverage and mutants ran on the changed bench at commit c581f69 and its design and bench checks on B, C and D (partial runs, below).
 

@@ -296,6 +296,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 0
      - 569,823 (A), 561,967 (C, D), 643,161 (E)
      - `release 1.3.1 <12_verification.rst>`_
+   * - 34
+     - 4047dfa
+     - ``make release`` on run 33's build: A passed with ``--release`` (30 checks); ended during B's run when the shell that had started it was restarted, after the disk had filled; not counted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release 1.3.1 <12_verification.rst>`_
 
 C's and E's floorplan trials are layouts to global route, recorded in their steppings' records by trial name, not numbered.
 
