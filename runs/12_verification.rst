@@ -21,6 +21,10 @@ Runs
      - 4047dfa
      - ``make release`` on run 33's build, in the same clone
      - ended during B's release run: A gave SIGNOFF PASS with ``--release`` (30 checks), and B's run had printed its checks up to ``slack`` when the shell that had started it was restarted, after the machine's disk had filled with old build folders. Not counted; run 35 repeats it.
+   * - 35
+     - 4047dfa
+     - ``make release`` on run 33's build, in the same clone (113 minutes, exit 0)
+     - SIGNOFF PASS with ``--release`` for ``clutha_htc`` (30 checks), ``clutha_htc_b`` (31), ``clutha_htc_c`` (30), ``clutha_htc_d`` (31), ``clutha_htc_e`` (30), the lock and the record among them; DRC without the kit's extra rules, which the command leaves out of a release of over 10,000 cells (run 33 ran them on all five: 0 markers)
 
 Before run 33 the sign-off command's bench, coverage and mutants ran on the changed bench at commit c581f69 and its design and bench checks on B, C and D (partial runs, below).
 

@@ -306,6 +306,16 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncerta
      - 
      - 
      - `release 1.3.1 <12_verification.rst>`_
+   * - 35
+     - 4047dfa
+     - ``make release`` on run 33's build: SIGNOFF PASS with ``--release`` for ``clutha_htc`` (30 checks), ``clutha_htc_b`` (31), ``clutha_htc_c`` (30), ``clutha_htc_d`` (31), ``clutha_htc_e`` (30), DRC without the extra rules (113 minutes, exit 0)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `release 1.3.1 <12_verification.rst>`_
 
 C's and E's floorplan trials are layouts to global route, recorded in their steppings' records by trial name, not numbered.
 

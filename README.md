@@ -55,7 +55,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **B stepping: signed off.** Run 18 gave `SIGNOFF PASS` for `clutha_htc_b` (30 checks passed). The new counter edge checks caught the mutants that had kept B at 25 of 30. B's own checks passed: spare gates per change, base-layer XOR, LEF comparison and equivalence.
 - **C and D steppings:** C is signed off (release 1.1) and D, the B change on C, too (release 1.2); see their sections below.
 - **E stepping:** six lines a frame with the B change in its RTL, a drop-in for A, signed off in release 1.3 (below).
-- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31), and run 32 (`make release` at commit 926182f, on run 31's build) for all five, E (30) among them.
+- **Release bars:** run 19 (`make release`) gave `SIGNOFF PASS` for both steppings, and run 25 (`make release` at commit 8737631, on run 24's build) again for A (30 checks) and B (31 checks), and for C (30 checks). Run 29 (`make release` at commit 52666e5, on run 28's build) gave it for all four: A (30), B (31), C (30) and D (31), and run 32 (`make release` at commit 926182f, on run 31's build) for all five, E (30) among them. Run 35 (`make release` at commit 4047dfa, on run 33's build) gave it again for all five, release 1.3.1.
 - **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks (release 1.3). The bench's false miss at seed 7 is fixed (release 1.3.1). Of the benches: the random run fails its own `CLUSTERS` read rule at seeds 9 and 12 on A and B, seeds that sign-off does not run (release 1.3.1).
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4) in the sign-off bench, and with every synchronizer one edge slower (P5) in `make late-sync` on A's and E's RTL, not on B, C or D and not for the reset synchronizers. Power at the slow and fast corners rests on the activity of a simulation without delays, so glitch power is left out there too.
 - **CI** (`make ci`) passed on a clean clone of commit f29f8f6 with an empty HOME: `ci: 38 passed, 0 failed` in 21.3 minutes (1,280 s) with the machine to itself, a little over the 20 minutes aimed at. The layouts through placement start only after the source steps in the foreground, and ended last (18:50, against 18:45 for E's sources leg). Release 1.3.1 added six steps: E's copies made once before the legs, the random run at seed 7 on A, B and E, the allowance's catch, the late-synchronizer run and its catches, and the gate bench on E in E's sources leg. Two earlier clean-clone runs of this release failed and are not counted: at f5a67ee the sign-off command's mutant run of A could not start one bench run (`Text file busy`, a tool error, while E's passed beside it), and at 9e97618 the machine's disk filled with old build folders. Release 1.3's CI passed 32 steps in 17.8 minutes on a clean clone of 6cddb72.
@@ -175,6 +175,7 @@ Release 1.3.1 changes no RTL and no layout: every level's final DEF and GDS equa
 - **Late synchronizer:** `make late-sync` runs every bench run on A's RTL and E's copy with a bench-side synchronizer one receiving edge slower (`tb/cdc/`). Every run passed: the counters changed on P5, P4 reads gave the old snapshot, the flag set one edge after the counters, snapshots landed at most 208.3 ns and controls at most 152.7 ns after the hand-over or write (300 ns allowed). The interface note now gives the bounds for a synchronizer one edge slower. `make late-sync-catches` fails as it must on a bench that expects the new snapshot on P4, on four stages and on nine.
 - **Power by corner:** `make power-corners` (`b-power-corners`, `STEPPING=c d-power-corners`) gives each level's power by group at the slow and fast corners; the integration notes (Power by corner) hold the table. The fast corner is the worst case at every level, E's 81.13 mW the largest (typical 65.14 mW, the sign-off figure). No figure is an estimate, since both SRAM views carry power data at every corner.
 - **Verdict:** run 33, `make signoff` at commit 4047dfa from an empty `build/`, in a clone of its own beside the project's folder (187 minutes, exit 0), gave `SIGNOFF PASS` for `clutha_htc` (29 checks), `clutha_htc_b` (30), `clutha_htc_c` (29), `clutha_htc_d` (30) and `clutha_htc_e` (29), the lock check among them. Every layout equals its release digests, `runs/signoff.csv` is unchanged, and every own check passed, the new ones among them. The power figures are run 33's.
+- **Release bar:** run 35, `make release` at commit 4047dfa on run 33's build (113 minutes, exit 0), gave `SIGNOFF PASS` with `--release` for `clutha_htc` (30 checks), `clutha_htc_b` (31), `clutha_htc_c` (30), `clutha_htc_d` (31), `clutha_htc_e` (30), the lock and the record among them. As before, the kit's extra DRC rules were left out, which the command does for a release of over 10,000 cells; run 33 ran them at every level with 0 markers. Run 34, a first `make release`, passed A and was ended during B's run by a restart of its shell after the disk filled.
 - **Weaknesses found:** each level's clock trunk has one `sg13g2_buf_16` that drives nothing (about 17 uW), kept since the layouts are released. Seeds 9 and 12 of the random run fail on A and B as above. The late model was not run on B, C or D or on the reset synchronizers.
 
 ## Documents
