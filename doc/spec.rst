@@ -58,7 +58,7 @@ The offsets use the constants of the interface note. With the scale 181 = round(
 Bank update
 ~~~~~~~~~~~
 
-A vote issues in cycle t with its address on port A. The SRAM is read at edge t+1, its output is registered at edge t+2 next to the pins, and in cycle t+2 the same-bin compare, the forwarding mux and the 16-bit saturating add feed the write register. Port B writes the bin at edge t+4. The compare uses address matches registered one cycle early, so only the mux and the adder sit in the loop. The read at t+1 misses the writes of the three previous votes, so the write register (vote t-1) and two history entries (votes t-2 and t-3, the last written on the same edge as this read) are forwarded, newest first. A same-address read and write on one edge gives undefined read data, which the forwarding makes irrelevant. The testbench's SRAM model returns X there. A clamped add is a saturation event. Votes to one bin are an even number of cycles apart, because the angle bit alternates, but the compares cover distances 1 to 3 all the same.
+A vote issues in cycle t with its address on port A. The SRAM is read at edge t+1, its output is registered at edge t+2 next to the pins, and in cycle t+2 the same-bin compare, the forwarding mux and the 16-bit saturating add feed the write register. Port B writes the bin at edge t+4. The compare uses address matches registered one cycle early, so only the mux and the adder sit in the loop. The read at t+1 misses the writes of the three previous votes, so the write register (vote t-1) and two history entries (votes t-2 and t-3, the last written on the same edge as this read) are forwarded, newest first. A same-address read and write on one edge gives undefined read data, which the forwarding makes irrelevant. The testbench's SRAM model returns X there. A clamped add is a saturation event. Votes to one bin are at least two cycles apart, because the angle bit alternates, but the compares cover distances 1 to 3 all the same.
 
 Peak finder
 ~~~~~~~~~~~
@@ -85,7 +85,7 @@ The sum widths follow from 512 hits of energy 4,095 at x = y = 255:
      - 2,096,640 x 255 = 534,643,200
      - 29 (536,870,912)
    * - SXX, SXY, SYY
-     - 2,096,640 x 65,025 = 136,333,016,000
+     - 2,096,640 x 65,025 = 136,334,016,000
      - 37 (137,438,953,472)
 
 A bin saturates after 17 votes of full energy (65,535 / 4,095 = 16.004).
@@ -257,10 +257,14 @@ Port budgets
      - south
      - 3.7 ns
      - 4.37 ns, which ``clu_ready`` spends reaching about 70 load enables
-   * - APB, scan, resets
+   * - APB, scan
      - west
      - 16 ns of 40 ns
      - 23.75 ns
+   * - ``rst_n``, ``presetn``
+     - west
+     - asynchronous, 0 ns
+     - 8.0 ns from the pin to the first synchronizer stage
 
 Every input goes straight to a register at its pin and every output leaves a register, with two exceptions. ``clu_ready`` drives the output register's load enable directly, because a registered ready would repeat a beat or withdraw ``clu_valid`` before it is taken. ``hit_valid`` reaches the ``hit_ready`` register through one gate besides its own pin register, because ``hit_ready`` must fall in the cycle after every transfer.
 

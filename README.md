@@ -28,7 +28,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 | hold at the fast corner, 0.05 ns uncertainty | slack >= 0 | +0.089 ns (B +0.089 ns) | sign-off, run 18 |
 | APB clock, asynchronous | 40 ns | met in both modes | sign-off, run 18 |
 | modes | functional and scan shift at 25 MHz | both timed at slow, typical and fast corners (42 of 42 items) | sign-off, run 18 |
-| port budgets | hit 3.3 ns, cluster 3.7 ns, west 16 ns | constrained as stated, met | sign-off (sdc, slack), run 18 |
+| port budgets | hit 3.3 ns, cluster 3.7 ns, west 16 ns | hit, cluster, APB and scan constrained as stated, met; the resets, asynchronous, have 0 ns of external delay and 8.0 ns from the pin to the first synchronizer stage, met | sign-off (sdc, slack), run 18 |
 | throughput | a 512-hit frame every 1,600 cycles, a hit every 2 | 1,551 cycles, 2 cycles | testbench `workload` run, run 18 |
 | cells | about 32,000 placed (estimate) | 33,445 placed, 26,867 synthesized, K = 4 | sign-off, run 18 |
 | outline | 4:1, die at most 1,872,600 um2 | die 2736.96 x 684.18 um (1,872,573 um2), 4.000:1 | sign-off goal and own check, run 18 |
