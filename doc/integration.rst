@@ -244,7 +244,7 @@ Clocks and resets
 
 - ``clk`` is 120.24 MHz from the bunch-crossing clock multiplier, and ``pclk`` 25 MHz from the slow-control domain. They are asynchronous, and the block synchronizes everything that crosses between them.
 - The port budgets count from the mean clock arrival at the port registers, so the chip must balance its own launch and capture registers against the block's insertion.
-- ``rst_n`` and ``presetn`` are asynchronous and may be driven by any chip reset source. Each must be held low for at least 200 ns.
+- ``rst_n`` and ``presetn`` are asynchronous and may be driven by any chip reset source. Each is synchronized into both clocks, its assertion too, so a reset has no effect unless both clocks run while it is held. Each must be held low for at least 200 ns while ``clk`` and ``pclk`` both run, counted from the first edge of the later clock.
 - ``scan_mode`` switches the reset synchronizers to the raw reset pins. It must change only while both resets are asserted, because a change of ``scan_mode`` reaches the reset of some crossing registers by two paths and can give a short reset pulse.
 
 Clock insertion and register skew of run 18 (``make check-clock clock-corners``, every register clock pin, routed parasitics, without OCV derates):

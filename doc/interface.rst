@@ -174,7 +174,7 @@ A frame is opened by a transfer with ``hit_sof`` high while no frame is open, an
 
 A frame that never sees ``hit_eof`` stays open, and every hit after its 512th is dropped. A second ``hit_sof`` inside a frame does not start a new frame, so two frames whose ``hit_eof`` was lost are merged.
 
-Each frame gets a 16-bit frame number, counted from 0 after ``rst_n`` by the frames opened, and wrapping at 65,536. A frame with at least one candidate line sends its clusters tagged with its number. A frame with none sends nothing, and the gap in the numbers shows it.
+Each frame gets a 16-bit frame number, counted from 0 after ``rst_n`` by the frames opened, and wrapping at 65,536. The first frame opened after ``rst_n`` is number 0. A frame with at least one candidate line sends its clusters tagged with its number. A frame with none sends nothing, and the gap in the numbers shows it.
 
 The hit energy threshold (register ``HIT_THR``) is taken when the frame opens. A stored hit whose energy is below it is kept with energy 0: it still counts as a stored hit, but adds nothing to any bin or sum. The layer field is stored and not used.
 
@@ -335,7 +335,7 @@ With a source that always offers and a receiver that is always ready, a 512-hit 
 Registers
 ---------
 
-The register file is an APB slave of 16-bit registers at even byte addresses. Every transfer has one wait state: ``apb_pready`` is low in the first cycle of the access phase and high in the second. ``apb_prdata`` carries the read data in the cycle in which ``apb_pready`` is high for a read, and is zero at all other times, writes included. ``apb_pslverr`` is high only in that cycle and only for an odd or unmapped address. A write to an unmapped or odd address changes nothing, and a read of one returns zero. Writes to read-only registers are ignored without error.
+The register file is an APB slave of 16-bit registers at even byte addresses. Every transfer has one wait state: ``apb_pready`` is low in the first cycle of the access phase and high in the second. A transfer's setup phase ends on the first ``pclk`` edge that samples ``apb_psel`` high with ``apb_penable`` low. A read returns the register as it stands just after the ``pclk`` edge that ends its setup phase, and a write has changed its register by the edge that completes it. ``apb_prdata`` carries the read data in the cycle in which ``apb_pready`` is high for a read, and is zero at all other times, writes included. ``apb_pslverr`` is high only in that cycle and only for an odd or unmapped address. A write to an unmapped or odd address changes nothing, and a read of one returns zero. Writes to read-only registers are ignored without error.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +394,7 @@ The register file is an APB slave of 16-bit registers at even byte addresses. Ev
 Controls
 ~~~~~~~~
 
-A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stage takes the control that it uses when it takes its frame: the hit threshold when the frame opens, the peak threshold when its scan starts, and the spare register when its list is handed to the refit. A frame therefore sees one value of each control, even when a write lands in the middle of it. A write reaches the core within 300 ns. The longest case is a write that waits for the acknowledge of the send before it, which takes at most 144.9 ns, and 193.3 ns with synchronizers that each take one edge more than simulation gives. When several writes follow each other faster than that, the core may skip the intermediate values, but it always ends with the last value written. A stage that takes a control while a write to it is still crossing takes either the value before the write or the value written, and everything that the frame reports, its clusters and its counter snapshot alike, then follows that one value.
+A write to ``PEAK_THR``, ``HIT_THR`` or ``SPARE`` is sent to the core. Each stage takes the control that it uses when it takes its frame: the hit threshold when the frame opens, the peak threshold when its scan starts, and the spare register when its list is handed to the refit. A frame therefore sees one value of each control, even when a write lands in the middle of it. A write reaches the core within 300 ns of the ``pclk`` edge that completes it. The longest case is a write that waits for the acknowledge of the send before it, which reaches the core at most 144.9 ns after the edge on which its register changes, one edge before the one that completes it, and 193.3 ns with synchronizers that each take one edge more than simulation gives. When several writes follow each other faster than that, the core may skip the intermediate values, but it always ends with the last value written. A stage that takes a control while a write to it is still crossing takes either the value before the write or the value written, and everything that the frame reports, its clusters and its counter snapshot alike, then follows that one value.
 
 Counters
 ~~~~~~~~
@@ -405,14 +405,13 @@ The edge on which the counters change is defined at the ports:
 
 - After the transfer that closes a frame, ``hit_ready`` stays low until the frame's hand-over, and rises on the hand-over's ``clk`` edge, H. The core sends the snapshot on the next ``clk`` edge, S.
 - Let P1 be the first ``pclk`` rising edge after S, P2 the next, and so on. All five counters change together, on one ``pclk`` edge: P4 when the first synchronizer stage takes the toggle on P1, as it always does in a simulation without timing, and P5 when P1 falls inside that stage's setup and hold window.
-- A read returns the counter as it stands just after the ``pclk`` edge that ends the read's setup phase (the first edge that samples ``psel`` high with ``penable`` low).
-- So a read whose setup phase ends on P1, P2 or P3 returns the old snapshot, and one whose setup ends on P5 or later returns the new one; P4 gives the new one in simulation. The earliest edge at which a new snapshot may be read is P4. A simulation skips the rule where a ``pclk`` edge falls at the same instant as S.
+- A read returns the counters as they stand after the edge that ends its setup phase (see Registers), so a read whose setup phase ends on P1, P2 or P3 returns the old snapshot, and one whose setup ends on P5 or later returns the new one; P4 gives the new one in simulation. The earliest edge at which a new snapshot may be read is P4. A simulation skips the rule where a ``pclk`` edge falls at the same instant as S.
 - The same bounds hold for a synchronizer that takes one edge more than simulation gives. The counters then change on P5, a read on P4 may return either snapshot, and the snapshot reaches the registers at most 208.3 ns after the hand-over (one ``clk`` period to S, at most one ``pclk`` period to P1 and four more to P5).
 
 Reset
 -----
 
-Each reset acts on its own domain, and both act on the crossings between the domains. Each is synchronized into both clocks, its assertion too, and must be held low for at least 200 ns (five ``pclk`` periods).
+Each reset acts on its own domain, and both act on the crossings between the domains. Each is synchronized into both clocks, its assertion too, so a reset has no effect unless both clocks run while it is held. Each must be held low for at least 200 ns (five ``pclk`` periods) while ``clk`` and ``pclk`` both run, counted from the first edge of the later clock.
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +420,7 @@ Each reset acts on its own domain, and both act on the crossings between the dom
      - What it clears
      - What it leaves
    * - ``rst_n``
-     - every frame in progress, votes, lines, sums and clusters not yet sent, the frame number, the counters (read 0), the core's copy of the controls
+     - every frame in progress, votes, lines, sums and clusters not yet sent, the frame number, the core's own counts, so hits dropped before the reset are not counted, the counters (read 0), the core's copy of the controls
      - the control registers, and the APB port, which keeps working
    * - ``presetn``
      - the control registers (back to their reset values), the counters (read 0), the core's copy of the controls
@@ -429,11 +428,13 @@ Each reset acts on its own domain, and both act on the crossings between the dom
 
 Details:
 
-- ``rst_n`` takes effect within three ``clk`` cycles of its falling edge. A hit or beat transferred in that window is lost with the frame. ``hit_ready`` and ``clu_valid`` are low from then on. A cluster can be cut short, and the receiver must discard a cluster that did not end with ``clu_last``. After release the bins are cleared and ``hit_ready`` rises 512 to 520 cycles later.
+- ``rst_n`` takes effect within three ``clk`` cycles of its falling edge. A hit or beat transferred in that window is lost with the frame. ``hit_ready`` and ``clu_valid`` are low from then on. A cluster can be cut short: the receiver takes the four beats that end with ``clu_last`` as one cluster and discards any beats before them. After release the bins are cleared and ``hit_ready`` rises 512 to 520 cycles later.
+- In the ``pclk`` domain ``rst_n`` takes effect within three ``pclk`` cycles of its falling edge, and the counters read 0 from then.
 - After either reset ends, the register file sends the whole control set to the core again, so the first frame after ``rst_n`` uses the programmed controls and the first frame after ``presetn`` uses the reset values. The resend takes less than 300 ns, far inside the clear pass.
-- Across a ``presetn`` pulse, a stage that takes a control while the core's copy is being reset or resent sees the old value or the reset value, one of the two. A snapshot that is crossing when ``presetn`` falls may land or be lost.
+- ``presetn`` resets the core's copy of the controls within three ``clk`` cycles of its falling edge. Across a ``presetn`` pulse, a stage that takes a control while the core's copy is being reset or resent sees the old value or the reset value, one of the two.
+- A snapshot that is crossing when either reset falls, or that the core sends while ``presetn`` is held or within three ``clk`` cycles after it rises, may land or be lost.
 - The assertion of ``rst_n`` changes no output before a ``clk`` edge.
-- ``presetn`` takes effect at the second ``pclk`` edge after its falling edge, so a transfer can still complete in that window. From then on, and for up to four ``pclk`` cycles after ``presetn`` rises, ``apb_pready`` stays low. A transfer held over the reset completes afterwards as a fresh transfer, with the registers at their reset values.
+- ``presetn`` takes effect at the second ``pclk`` edge after its falling edge, so a transfer can still complete in that window. From then on ``apb_pready`` stays low while ``presetn`` is held. A transfer held over the reset, or whose setup phase ends on one of the first three ``pclk`` edges after ``presetn`` rises, completes on the fifth ``pclk`` edge after the rise (the sixth where the first synchronizer stage misses the rise), with the registers at their reset values.
 - While ``rst_n`` is asserted the APB port keeps working, and writes taken then reach the core when the resend runs.
 
 Concurrent requests
