@@ -432,7 +432,7 @@ Details:
 - In the ``pclk`` domain ``rst_n`` takes effect within three ``pclk`` cycles of its falling edge, and the counters read 0 from then.
 - After either reset ends, the register file sends the whole control set to the core again, so the first frame after ``rst_n`` uses the programmed controls and the first frame after ``presetn`` uses the reset values. The resend takes less than 300 ns, far inside the clear pass.
 - ``presetn`` resets the core's copy of the controls within three ``clk`` cycles of its falling edge. Across a ``presetn`` pulse, a stage that takes a control while the core's copy is being reset or resent sees the old value or the reset value, one of the two.
-- A snapshot that is crossing when either reset falls, or that the core sends while ``presetn`` is held or within three ``clk`` cycles after it rises, may land or be lost.
+- A snapshot that is crossing when either reset falls may land or be lost. One that the core sends while ``presetn`` is held, or before the second ``pclk`` edge after it rises, may be lost, or land as late as the sixth ``pclk`` edge after the rise, past the bounds under Counters. Where the first synchronizer stage misses the rise, these are the third and the seventh edges.
 - The assertion of ``rst_n`` changes no output before a ``clk`` edge.
 - ``presetn`` takes effect at the second ``pclk`` edge after its falling edge, so a transfer can still complete in that window. From then on ``apb_pready`` stays low while ``presetn`` is held. A transfer held over the reset, or whose setup phase ends on one of the first three ``pclk`` edges after ``presetn`` rises, completes on the fifth ``pclk`` edge after the rise (the sixth where the first synchronizer stage misses the rise), with the registers at their reset values.
 - While ``rst_n`` is asserted the APB port keeps working, and writes taken then reach the core when the resend runs.
