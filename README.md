@@ -59,7 +59,7 @@ Every figure below is from run 18 in `runs/index.rst`: `make signoff` at commit 
 - **Documents after release 1.3.1:** the interface note, the specification and the integration notes now state when a reset acts (both clocks running) and its bounds in each domain, the edges on which a register read and write act, the first frame number, the receiver's rule after a cluster cut short by `rst_n`, the window after `presetn` rises in which a snapshot may be lost or land as late as the sixth `pclk` edge (corrected at 7143cf7), the resets' own port budget, and two corrected sums; no RTL, constraint or layout changed, so every figure here stands. The docutils parser still reports an undefined substitution where the interface note (the offset formula and the distance d_j) and the specification write an absolute value such as `|C_k|` in running text; it affects rendering only and is not changed.
 - **Open items of A and B:** none. Of C: the global-route overflow (release 1.1). Of D: none in `signoff/pending`; the cut margin's bar does not bound a change's use on a new layout (release 1.2). Of E: the global-route overflow of 3 single tracks (release 1.3). The bench's false miss at seed 7 is fixed (release 1.3.1). Of the benches: the random run fails its own `CLUSTERS` read rule at seeds 9 and 12 on A and B, seeds that sign-off does not run (release 1.3.1).
 - **Not checked:** metal density against the kit's rules (the block has no fill, which is left to the chip; `make density` gives its own figures), glitch power, the inside of the SRAM macros in DRC and LVS. The extraction rules are nominal only, and the slow and fast corners scale their capacitance by 1.12 and 0.88. 235 of 15,696 compare points of A's RTL check (232 of 15,798 of B's, 238 of 15,696 of C's, 231 of 15,798 of D's, 264 of 17,556 of E's) rest on random cycles, not on a proof; a try with more proof time did not close them (`runs/08_release.rst`). Mutants 14, 18 and 19 (clock gates held open) survive the sign-off bench, since no port shows them, and are caught only by our gate bench; 93, 95, 101 and 105 survive in control logic (`runs/05_mutants.rst`). The counters' edge is checked as simulation gives it (P4) in the sign-off bench, and with every synchronizer one edge slower (P5) in `make late-sync` on A's and E's RTL, not on B, C or D and not for the reset synchronizers. Power at the slow and fast corners rests on the activity of a simulation without delays, so glitch power is left out there too.
-- **CI** (`make ci`) passed on a clean clone of commit 0ee306f (the document corrections after release 1.3.1) with an empty HOME: `ci: 38 passed, 0 failed` in 24.6 minutes, on a machine whose cache was empty, over the 20 minutes aimed at. Before that it passed on a clean clone of commit f29f8f6 with an empty HOME: `ci: 38 passed, 0 failed` in 21.3 minutes (1,280 s) with the machine to itself, a little over the 20 minutes aimed at. The layouts through placement start only after the source steps in the foreground, and ended last (18:50, against 18:45 for E's sources leg). Release 1.3.1 added six steps: E's copies made once before the legs, the random run at seed 7 on A, B and E, the allowance's catch, the late-synchronizer run and its catches, and the gate bench on E in E's sources leg. Two earlier clean-clone runs of this release failed and are not counted: at f5a67ee the sign-off command's mutant run of A could not start one bench run (`Text file busy`, a tool error, while E's passed beside it), and at 9e97618 the machine's disk filled with old build folders. Release 1.3's CI passed 32 steps in 17.8 minutes on a clean clone of 6cddb72.
+- **CI** (`make ci`) passed on a clean clone of commit 6b3cd64 (the corrected snapshot window after `presetn` rises) with an empty HOME: `ci: 38 passed, 0 failed` in 22.2 minutes, over the 20 minutes aimed at. Before that it passed on a clean clone of commit 0ee306f (the document corrections after release 1.3.1) with an empty HOME: `ci: 38 passed, 0 failed` in 24.6 minutes, on a machine whose cache was empty, over the 20 minutes aimed at. Before that it passed on a clean clone of commit f29f8f6 with an empty HOME: `ci: 38 passed, 0 failed` in 21.3 minutes (1,280 s) with the machine to itself, a little over the 20 minutes aimed at. The layouts through placement start only after the source steps in the foreground, and ended last (18:50, against 18:45 for E's sources leg). Release 1.3.1 added six steps: E's copies made once before the legs, the random run at seed 7 on A, B and E, the allowance's catch, the late-synchronizer run and its catches, and the gate bench on E in E's sources leg. Two earlier clean-clone runs of this release failed and are not counted: at f5a67ee the sign-off command's mutant run of A could not start one bench run (`Text file busy`, a tool error, while E's passed beside it), and at 9e97618 the machine's disk filled with old build folders. Release 1.3's CI passed 32 steps in 17.8 minutes on a clean clone of 6cddb72.
 
 ## Release 1.0
 
